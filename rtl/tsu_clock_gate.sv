@@ -1,0 +1,16 @@
+// Integrated clock gate, LVT x4 cell, with the scan enable forcing it open.
+module tsu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx4_ASAP7_75t_L gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+// Simulation model of the fakeram7_64x28 macro: plain writes, read data one cycle after the access, unknown after a cycle without access.
+module fakeram7_64x28 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input  [5:0]       addr_in,
+  input  [27:0]     wd_in,
+  output reg [27:0] rd_out
+);
+
+  reg [27:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {28{1'bx}};
+    end
+  end
+
+endmodule
