@@ -1,0 +1,126 @@
+================================
+Asahikawa-TSU integration notes
+================================
+
+``tsu`` is delivered as one hard block with the binner interface on its west edge, the fragment front end on its east edge,
+the AXI master to the parameter buffer on its north edge, and APB, clocks, resets and test on its south edge. These notes
+give what the chip must provide around it. Ports and registers are specified in the Asahikawa-TSU interface document, and
+every figure quoted below by section is in the Asahikawa-TSU specification.
+
+
+Clocks
+======
+
+- ``clk`` is the command clock of the LPDDR5X channels. The parameter buffer runs on it, so the AXI link needs no crossing.
+- The binner and the fragment front end share ``clk`` with the block and have no deskew. The three blocks stay balanced
+  because the block's insertion delay is held under the cap given in the specification, section Clock tree. The chip's tree
+  should deliver ``clk`` to the block's pin in step with the clock pins of the binner and the fragment front end.
+- ``pclk`` is asynchronous to ``clk``. The block crosses every APB access itself.
+- In ``shift`` both clocks run at 100 MHz from the tester.
+
+Port budgets are given in the specification, section Timing budgets. Every port is registered inside the block, so the
+neighbours see one flop and the wire to the edge.
+
+
+Resets
+======
+
+- ``rst_n`` must also reset the far end of the AXI link, the binner and the fragment front end, asserted together with the
+  block. AXI cannot abandon an accepted burst, and a neighbour that ran on across a core reset would be out of step with the
+  block by a part of a tile.
+- The release order among these four is free, because the block accepts no tile and issues no AXI request until software
+  sets ``CTRL.ENABLE``.
+- ``presetn`` also resets the APB master. A ``presetn`` alone leaves the ``clk`` domain sorting, with its registers intact.
+- Each reset must be held for its minimum length, given in the specification, section Resets. The two resets may assert and
+  release in any order.
+- After leaving test mode, both resets must be applied.
+
+
+Bring-up and enable
+===================
+
+After power-up, with both resets applied:
+
+1. Wait until ``RESET_STATUS.CORE_IN_RESET`` reads 0.
+2. Clear ``RESET_STATUS.CORE_RESET_SEEN`` by writing 1 to it.
+3. Program ``SPILL_BASE_L`` for every lane.
+4. Write ``CTRL`` with ENABLE set, and DESCENDING as needed.
+
+After any core reset, the clk registers hold their reset values and ENABLE is 0, so ``bin_ready`` stays low. Software sees
+the reset as ``CORE_RESET_SEEN`` set, or as an access answered with PSLVERR. It then repeats steps 1 to 4. Tiles that were in
+flight are lost, and the binner and the fragment front end start again from their own reset.
+
+DESCENDING may be changed at any time and applies from the next tile. To move the spill regions, software holds the binner
+between tiles, waits until ``STATUS.IDLE`` reads 1 and then writes the bases. Clearing ENABLE instead would stop a tile half
+way, and ``STATUS.IDLE`` would then never read 1.
+
+
+Spill regions
+=============
+
+Each lane spills up to three runs of 2 KB for a tile of more than 256 entries. Software gives each lane a region that
+follows these rules:
+
+- 6 KB long, starting on a 2 KB boundary
+- no overlap with another lane's region or with any other user's memory
+- ending at or below 2^40, so ``SPILL_BASE_L`` is at most 2^29 - 3
+
+The regions may be packed. For example, four lanes at 0x8000_0000, 0x8000_1800, 0x8000_3000 and 0x8000_4800 take 24 KB,
+with ``SPILL_BASE_L`` values 0x0010_0000, 0x0010_0003, 0x0010_0006 and 0x0010_0009.
+
+The AXI master has no lock, cache, protection, QoS, region or user signals. The interconnect ties them to the values that it
+uses for other parameter-buffer traffic. The block uses IDs 0 to ``NUM_LANES`` - 1.
+
+
+Error flags
+===========
+
+A tile with more than 1024 entries, or with an AXI error response, still leaves the block in order, with ``frag_error`` on
+its last beat. The fragment front end discards flagged tiles. ``STATUS`` and the counters tell software which error it was
+and how often it happened.
+
+
+Scan and test mode
+==================
+
+- In ``func``, ``test_mode`` and ``scan_en`` are 0.
+- In ``shift``, both are 1. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``.
+- In capture, ``test_mode`` is 1 and ``scan_en`` is 0. ``test_mode`` passes ``rst_n`` and ``presetn`` straight to the
+  flops, so the tester controls the resets.
+- Every chain inverts, because ASAP7's scan flop has only an inverted output. The chain order and inversion count of each
+  chain are handed over with the netlist.
+
+
+Power
+=====
+
+The block's supply pins are its M9 straps. Its static IR drop is held to 3% per rail with the rails fed at points that model
+the chip grid, as set out in the specification, section Power grid. The drop in the chip grid above those points adds to
+the block's own, so the chip's share must be budgeted on top of it. If the chip grid feeds the block more sparsely than the
+analysis assumes, the block's figure must be rerun.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Notes
+   * - GDS
+     - routed and filled block
+   * - LEF
+     - abstract with pins by edge and the M9 supply straps
+   * - Liberty
+     - SS, TT and FF, each written in a session with only that corner loaded, from an SDC without a driving cell on the
+       clock port, which would otherwise be counted into every arc
+   * - netlist
+     - with scan flops and clock gates, and the chain order
+   * - SPEF
+     - one for each corner
+   * - SDC
+     - ``func`` and ``shift``
+
+The SRAM views are typical only. Every timing or power figure that rests on them is an estimate.
