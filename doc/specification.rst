@@ -353,7 +353,11 @@ accepted burst, and a binner or fragment front end that ran on across a core res
 whole one. The testbench resets its parameter-buffer model, binner driver and fragment sink with ``rst_n``.
 
 Each minimum length counts the edges of the reset's own clock while the reset is held. It covers the synchronizer, any reset
-pipeline and clock gate, and two further edges for registers whose reset follows from another register.
+pipeline and clock gate, and two further edges for registers whose reset follows from another register. ``rst_n`` must also
+be seen by the APB slave before the ``clk`` domain leaves reset. The ``pclk`` view of the core reset asserts at once and then
+passes two plain ``pclk`` flops, so it reaches the slave up to two ``pclk`` periods (20 ns) after ``rst_n`` falls. A shorter
+core reset can end unseen, and a request raised in that window would execute after the reset yet be answered ``PSLVERR``.
+That term sets the length of ``rst_n``.
 
 ================================================  =========================  ============================
 Stage                                             ``rst_n`` (``clk`` edges)  ``presetn`` (``pclk`` edges)
@@ -362,7 +366,9 @@ reset synchronizer, two stages                    2                          2
 reset pipeline, up to two registers               2                          0
 clock gate, enable register, first gated edge     2                          0
 two further edges                                 2                          2
-minimum length                                    8 (10 ns)                  4 (40 ns)
+``pclk`` view of the core reset, two periods       16 (20 ns)                 n/a
+margin of one ``pclk`` period                     8 (10 ns)                  n/a
+minimum length                                    32 (40 ns)                 4 (40 ns)
 ================================================  =========================  ============================
 
 The ``pclk`` domain has no reset pipeline and no clock gate. The two resets may assert and release in any order.

@@ -116,6 +116,8 @@ module tsu_regs #(
   // APB SLAVE
   // An access starts on PSEL and PENABLE and runs once per PREADY. The view of the core reset wins over the acknowledge.
   logic        pready;
+  logic        slave_error;
+  logic [31:0] slave_read_data;
   logic        request;
   logic        reset_seen;
   logic [9:0]  hold_word;                // stable from request rise to acknowledge
@@ -127,19 +129,21 @@ module tsu_regs #(
 
   assign start = apb_psel && apb_penable && !pready && !request;
   assign apb_pready = pready && apb_reset_n;
+  assign apb_pslverr = slave_error && apb_reset_n;
+  assign apb_prdata = slave_read_data & {32{apb_reset_n}};
   assign local_read_data = word_id ? ID_VALUE : {30'd0, core_in_reset, reset_seen};
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      slave_error <= 1'b0;
+      slave_read_data <= '0;
       request <= 1'b0;
       reset_seen <= 1'b0;
     end else begin
       pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      slave_error <= 1'b0;
+      slave_read_data <= '0;
 
       if (core_in_reset) begin
         reset_seen <= 1'b1;
@@ -150,24 +154,24 @@ module tsu_regs #(
       if (start) begin
         if (!word_core) begin
           pready <= 1'b1;
-          apb_pslverr <= !(word_reset_status || word_id);
+          slave_error <= !(word_reset_status || word_id);
           if (!apb_pwrite && (word_reset_status || word_id)) begin
-            apb_prdata <= local_read_data;
+            slave_read_data <= local_read_data;
           end
         end else if (core_in_reset) begin
           pready <= 1'b1;
-          apb_pslverr <= 1'b1;
+          slave_error <= 1'b1;
         end else if (!acknowledge_seen) begin
           request <= 1'b1;
         end
       end else if (request) begin
         if (core_in_reset) begin
           pready <= 1'b1;
-          apb_pslverr <= 1'b1;
+          slave_error <= 1'b1;
           request <= 1'b0;
         end else if (acknowledge_seen) begin
           pready <= 1'b1;
-          apb_prdata <= core_read_data;
+          slave_read_data <= core_read_data;
           request <= 1'b0;
         end
       end
@@ -307,10 +311,10 @@ module tsu_regs #(
     end
   end
 
+  // Read data has no reset. A read that executed just before a core reset can still be acknowledged, and must
+  // return the value it read rather than the cleared one.
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      core_read_data <= '0;
-    end else if (execute) begin
+    if (execute) begin
       core_read_data <= hold_write ? 32'd0 : read_value;
     end
   end
