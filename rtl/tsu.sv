@@ -67,6 +67,13 @@ module tsu #(
   output logic [15:0]  scan_out
 );
 
+  // LINK DEPTHS
+  // Each credited link around a lane has a five-cycle credit loop (sender register, receiver FIFO flag,
+  // credit register, returned-credit register, sender decision), so eight entries keep one entry a cycle
+  // with three cycles to spare for repeater flops across the die.
+  localparam int IN_DEPTH = 8;
+  localparam int OUT_DEPTH = 8;
+
   // RESETS
   logic core_reset_n;
   logic apb_reset_n;
@@ -120,7 +127,8 @@ module tsu #(
   logic                 order_ready;
 
   tsu_distributor #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES (NUM_LANES),
+    .IN_DEPTH  (IN_DEPTH)
   ) u_distributor (
     .clk              (clk),
     .reset_n          (core_reset_n),
@@ -172,7 +180,10 @@ module tsu #(
   logic                       fetch_data_last;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
-    tsu_lane u_lane (
+    tsu_lane #(
+      .IN_DEPTH  (IN_DEPTH),
+      .OUT_DEPTH (OUT_DEPTH)
+    ) u_lane (
       .clk                   (clk),
       .reset_n               (core_reset_n),
       .scan_en               (scan_en),
@@ -264,7 +275,8 @@ module tsu #(
 
   // EGRESS
   tsu_egress #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES (NUM_LANES),
+    .OUT_DEPTH (OUT_DEPTH)
   ) u_egress (
     .clk              (clk),
     .reset_n          (core_reset_n),

@@ -1,7 +1,7 @@
 // Binner ingress: stages each tile in the staging SRAM, assigns it a lane and streams it there in order.
 module tsu_distributor #(
   parameter int NUM_LANES   = 4,
-  parameter int IN_DEPTH    = 16,
+  parameter int IN_DEPTH    = 8,
   parameter int ORDER_DEPTH = 16,
   parameter int TABLE_DEPTH = 16
 ) (

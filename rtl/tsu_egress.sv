@@ -1,7 +1,7 @@
 // Fragment egress: follows the tile order across the lane FIFOs and packs two entries a beat.
 module tsu_egress #(
   parameter int NUM_LANES       = 4,
-  parameter int OUT_DEPTH       = 16,
+  parameter int OUT_DEPTH       = 8,
   parameter int LOOKAHEAD_DEPTH = 4
 ) (
   input  logic                        clk,

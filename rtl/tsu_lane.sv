@@ -1,5 +1,8 @@
 // Sort lane: insertion into runs of eight, merge passes between two banks, spills, refetch and egress.
-module tsu_lane (
+module tsu_lane #(
+  parameter int IN_DEPTH  = 8,
+  parameter int OUT_DEPTH = 8
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -45,7 +48,6 @@ module tsu_lane (
   localparam logic [1:0] JOB_STREAM = 2'd1;    // final group to egress or to a spill
   localparam logic [1:0] JOB_GATHER = 2'd2;    // spill records placed ahead of the resident run
 
-  localparam logic [4:0] EGRESS_DEPTH = 5'd16;
   localparam logic [2:0] SPILL_DEPTH = 3'd4;
 
   // LANE CLOCK GATE
@@ -66,8 +68,8 @@ module tsu_lane (
 
   tsu_lane_fifo #(
     .WIDTH        (66),
-    .DEPTH        (16),
-    .POINTER_BITS (4)
+    .DEPTH        (IN_DEPTH),
+    .POINTER_BITS ($clog2(IN_DEPTH - 1))
   ) input_fifo (
     .clk       (gated_clk),
     .reset_n   (reset_n),
@@ -360,13 +362,15 @@ module tsu_lane (
   logic load_stream;
   logic load_final;
   logic load_spill;
+  logic stream_hold;                       // final stream waits for its scheduled cycle
 
   // Within a pass the next group's records go to ways as they empty, and the groups switch in the
   // cycle of the last entry. A new pass or stream starts only after the last write of the previous one.
   assign merge_early = job_valid && job_kind == JOB_PASS && records_ready && job_bank == merge_read_bank
                        && !output_record_valid;
   assign merge_load = job_valid && job_kind != JOB_GATHER && records_ready && !output_record_valid
-                      && (merge_idle || (merge_finishing && merge_early));
+                      && (merge_idle || (merge_finishing && merge_early))
+                      && !(job_kind == JOB_STREAM && stream_hold);
   assign load_stream = merge_load && job_kind == JOB_STREAM;
   assign load_final = load_stream && !segment_spill;
   assign load_spill = load_stream && segment_spill;
@@ -416,6 +420,45 @@ module tsu_lane (
   );
 
   assign lane_out_entry = out_entry;
+
+  // FINAL STREAM SCHEDULE
+  // A tile merged in passes starts its final stream a fixed number of cycles after its first group loads,
+  // so its egress timing does not depend on its depths. The count allows every group of both passes its
+  // length plus 12 cycles, the most that any order of winning ways costs, and one cycle at each pass end.
+  logic       stream_timed;
+  logic       stream_armed;                // waiting for the tile's first group
+  logic [9:0] stream_wait;                 // cycles left before the final stream may load
+  logic [3:0] first_groups;
+  logic [1:0] second_groups;
+  logic [9:0] first_pass_cycles;
+  logic [9:0] second_pass_cycles;
+  logic [9:0] stream_budget;
+
+  assign stream_timed = pending_last && pending_spills == 2'd0 && pending_runs > 6'd4;
+  assign first_groups = 4'((pending_runs + 6'd3) >> 2);
+  assign second_groups = 2'((first_groups + 4'd3) >> 2);
+  assign first_pass_cycles = {1'b0, pending_runs, 3'd0} + 10'd12 * 10'(first_groups) + 10'd1;
+  assign second_pass_cycles = {1'b0, pending_runs, 3'd0} + 10'd12 * 10'(second_groups) + 10'd1;
+  assign stream_budget = first_pass_cycles + (pending_runs > 6'd16 ? second_pass_cycles : 10'd0) - 10'd1;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      stream_armed <= 1'b0;
+      stream_hold <= 1'b0;
+      stream_wait <= '0;
+    end else if (take_segment) begin
+      stream_armed <= stream_timed;
+      stream_hold <= stream_timed;
+      stream_wait <= stream_timed ? stream_budget : 10'd0;
+    end else if (stream_armed) begin
+      if (merge_load)
+        stream_armed <= 1'b0;
+    end else if (stream_wait != 10'd0) begin
+      stream_wait <= stream_wait - 10'd1;
+      if (stream_wait == 10'd1)
+        stream_hold <= 1'b0;
+    end
+  end
 
   // JOB SEQUENCING
   logic [8:0] group_length;
@@ -570,12 +613,15 @@ module tsu_lane (
   assign bank_read_data = bank_data[return_bank];
 
   // EGRESS CREDITS
-  logic [4:0] egress_credits;
-  logic       egress_credit_returned;
-  logic [5:0] egress_after;
+  localparam int CREDIT_BITS = $clog2(OUT_DEPTH + 1);
 
-  assign egress_after = {1'b0, egress_credits} + 6'(egress_credit_returned) - 6'(advance_egress);
-  assign egress_room = egress_after != 6'd0;
+  logic [CREDIT_BITS-1:0] egress_credits;
+  logic                   egress_credit_returned;
+  logic [CREDIT_BITS:0]   egress_after;
+
+  assign egress_after = {1'b0, egress_credits} + (CREDIT_BITS + 1)'(egress_credit_returned)
+                        - (CREDIT_BITS + 1)'(advance_egress);
+  assign egress_room = egress_after != '0;
 
   // SPILL OUTPUT
   logic       spill_empty;
@@ -649,7 +695,7 @@ module tsu_lane (
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
-      egress_credits <= EGRESS_DEPTH;
+      egress_credits <= CREDIT_BITS'(OUT_DEPTH);
       egress_credit_returned <= 1'b0;
       spill_credits <= SPILL_DEPTH;
       spill_credit_returned <= 1'b0;
@@ -664,7 +710,7 @@ module tsu_lane (
       lane_out_error <= 1'b0;
     end else begin
       egress_credit_returned <= lane_out_credit;
-      egress_credits <= egress_after[4:0];
+      egress_credits <= egress_after[CREDIT_BITS-1:0];
       spill_credit_returned <= spill_valid && spill_ready;
       spill_credits <= spill_after[2:0];
 
@@ -711,7 +757,7 @@ module tsu_lane (
                    && !pending_valid && !job_valid && merge_idle && !merge_advance
                    && !out_write_valid && !lane_out_valid && !out_spill_valid
                    && !fetch_active && !output_record_valid && !gather_active
-                   && egress_credits == EGRESS_DEPTH && !egress_credit_returned
+                   && egress_credits == CREDIT_BITS'(OUT_DEPTH) && !egress_credit_returned
                    && spill_empty && spill_credits == SPILL_DEPTH && !spill_credit_returned
                    && !spill_request_valid && spill_writes_open == 2'd0 && !refetch_busy;
   end
