@@ -199,9 +199,11 @@ free cycles fetch the next group's heads.
 Lane FIFOs, wake and idle
 -------------------------
 
-Each lane has an input FIFO of 16 entries and, in egress, an egress FIFO of 16 entries. Both links are credited with one
-credit for each FIFO entry, so a credit loop of up to 16 cycles across the die still carries one entry a cycle. The final
-pass runs ahead into the egress FIFO while the lane waits for its turn, so egress switches lanes with no idle cycle.
+Each lane has an input FIFO of 8 entries and, in egress, an egress FIFO of 8 entries. Both links are credited with one
+credit for each FIFO entry. Each credit loop is 5 flops long (sender register, receiver FIFO flag, credit register, returned
+credit register and the sender's decision), so a depth of 5 carries one entry a cycle and 8 leaves 3 cycles for repeater
+flops across the die. A depth of 4 gave an egress rate of 0.80251 in the workload, which is 4/5 and confirms the loop length.
+The final pass runs ahead into the egress FIFO while the lane waits for its turn, so egress switches lanes with no idle cycle.
 
 A lane's clock gate is enabled while its wake signal is high, while the lane is not idle, and while the core is in reset. A
 lane is idle only when all of these hold:
@@ -237,23 +239,40 @@ A 256-entry tile starts 11 merge groups: 8 in pass 1 (32 runs to 8), 2 in pass 2
 group start that is not overlapped fills four head FIFOs and reads four directory records, which costs about 24 cycles. Eleven
 of those would give 768 + 11 x 24 = 1,032 cycles, over the 1,024 available.
 
-We hold a lane to at most 900 cycles a tile, which leaves a margin of 124 cycles (12%). The 11 group starts may then
-cost 900 - 768 = 132 cycles, or 12 cycles each on average. Three of the starts follow a bank turnaround (insertion to
-pass 1, pass 1 to pass 2, pass 2 to the final pass), where the bank being read was written up to the previous cycle, so
-its heads cannot be fetched early. The other eight are prefetched.
+Inside a pass, a way whose run ends takes its run of the next group at once and fills from bank cycles that the current
+group leaves free, and the next group's directory records are read while the current group drains. The first group of a pass
+follows a bank turnaround (the bank it reads was written up to the previous cycle) and cannot be prefetched.
 
-=====================================  =====  ===========  ======
-Item                                   Count  Cycles each  Cycles
-=====================================  =====  ===========  ======
-merge passes                           3      256          768
-group start after a bank turnaround    3      10           30
-group start inside a pass, prefetched  8      3            24
-lane total                                                 822
-=====================================  =====  ===========  ======
+The start of the final pass is fixed rather than data dependent. A group may end later than its length by a number of cycles
+that depends on which ways win, and egress loses a cycle each time a tile's latency exceeds every earlier one. A tile merged in
+passes therefore starts its final pass a fixed time after its first merge group loads, counted for each pass as
 
-A turnaround start covers the last write through the output register, four head reads issued back to back, the bank read
-latency and the first compare. A start inside a pass may expose at most 3 idle cycles at the merge output. The lane total
-stays under the 900-cycle ceiling.
+    8r + 12g + 1
+
+cycles, where r is the number of runs of the tile (8r entries pass through) and g the number of groups the pass starts. 12 cycles is the longest a group
+can run past its length. An exhaustive search of the merge control during design, over every order of winning ways for
+runs of 8, 12 and 16 entries, cold or partly prefetched, found no longer overrun. Runs of 32 were not searched. A final pass
+that started before the passes ended would read entries not yet written, which the testbench's content checks would show.
+
+===========================================  ======================  ======
+Item (256-entry tile)                        Formula                 Cycles
+===========================================  ======================  ======
+insertion, one entry a cycle                                         256
+last entry inserted to first group load                              16
+pass 1, 32 runs in 8 groups                  8 x 32 + 12 x 8 + 1     353
+pass 2, 32 runs in 2 groups                  8 x 32 + 12 x 2 + 1     281
+lane time per tile, final pass overlapped                            906
+===========================================  ======================  ======
+
+The final pass (256 cycles) overlaps the insertion of the lane's next tile.
+
+A lane fed back to back takes exactly 906 cycles for each 256-entry tile, which leaves 118 cycles (11.5%) of the 1,024 that
+four lanes give it. The delay from a tile's last entry into the lane to its first entry out is a constant 658 cycles for tiles
+of 129 to 256 entries, and shorter but also fixed for smaller tiles with merge passes. Spilled tiles and tiles of at most four
+runs go straight to their final pass.
+
+Three lanes would give each lane 768 cycles a tile, less than the 906 it needs, so four is the smallest lane count that
+reaches one entry a cycle.
 
 Egress rate figure
 ------------------
