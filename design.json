@@ -70,7 +70,8 @@
       "+test=reset_sweep",
       "+test=directed",
       "+test=spill",
-      "+test=sparse"
+      "+test=sparse",
+      "+test=steady"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,6 +76,25 @@ We count logic cells (buffers and ties aside) at the first synthesis at four lan
 range whose count comes nearest 50,000, and the floorplan is derived from that netlist. If the count is still far off, the
 planned size is corrected here. No logic is added to reach a size and no function is cut.
 
+The first synthesis with register clock gates (run r03 in the run records) gave these figures at four lanes:
+
+==========================================  ==========
+Item                                        Value
+==========================================  ==========
+cells                                       98,350
+logic cells, buffers and ties aside         90,443
+flops                                       24,988
+register clock gates                        273
+standard-cell area, scan flops counted      15,667 um2
+macros                                      17
+==========================================  ==========
+
+The count is far above 50,000. Three lanes would come nearer, but a lane needs 906 cycles for a 256-entry tile and three
+lanes give it only 768, so the egress rate of one entry a cycle would be lost. ``NUM_LANES`` therefore stays at 4, and the
+planned size is corrected to about 90,000 logic cells. Most of the difference is storage that the function needs: each lane
+holds about 4,300 flops (two run register sets of the insertion sorter, four head FIFOs, the input FIFO and the refetch
+unpack registers), and egress, the AXI master, the distributor and the registers hold about 7,800 more.
+
 Data path
 ---------
 
@@ -474,14 +493,16 @@ synthesized netlist with scan flops plus the macro area, over the core area. Wit
 
 The outline is recomputed from the first synthesis run and fixed at RTL freeze.
 
-====================  ==========  ============================
-Quantity              Estimate    Fixed at RTL freeze
-====================  ==========  ============================
-standard-cell area A  8,000 um2   from the first synthesis run
-core area C           41,535 um2  from the first synthesis run
-core width W          241.1 um    from the first synthesis run
-core height H         172.2 um    from the first synthesis run
-====================  ==========  ============================
+====================  ==========  ==========================
+Quantity              Estimate    First synthesis (run r03)
+====================  ==========  ==========================
+standard-cell area A  8,000 um2   15,667 um2
+core area C           41,535 um2  56,321 um2
+core width W          241.1 um    280.7 um
+core height H         172.2 um    200.6 um
+====================  ==========  ==========================
+
+The floorplan script computes the outline from the netlist it reads, so it follows any later synthesis until RTL freeze.
 
 Macros
 ------

@@ -381,7 +381,7 @@ def case_registers(seed):
 
 def case_resets(seed):
     build = Builder(seed)
-    for _ in range(5):
+    for _ in range(6):
         for size in [600, 40, 300, 1, 900, 256, 0, 700]:
             build.tile(size, build.random.choice(["random", "few"]))
     return build.finish()
@@ -446,6 +446,13 @@ def case_sparse(seed):
     return build.finish()
 
 
+def case_steady(seed):
+    build = Builder(seed)
+    for sequence in range(48):
+        build.tile(40, index=0x100 + sequence)
+    return build.finish()
+
+
 CASES = {
     "workload": (case_workload, 1, ()),
     "random_a": (case_random, 2, (40,)),
@@ -455,6 +462,7 @@ CASES = {
     "directed": (case_directed, 6, ()),
     "spill": (case_spill, 7, ()),
     "sparse": (case_sparse, 8, ()),
+    "steady": (case_steady, 9, ()),
 }
 
 

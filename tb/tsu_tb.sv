@@ -389,6 +389,7 @@ module tsu_tb;
   int     tiles_cut = 0;
   int     tiles_lost = 0;
   int     expected[$];
+  int     spilled_delivered [0:7];
   bit     ctrl_descending = 0;
   bit     enable_issued = 0;
   longint first_in_cycle [0:MAX_TILES-1];
@@ -583,6 +584,8 @@ module tsu_tb;
       if (spills_seen[serial] != tile_spills(serial))
         fail($sformatf("tile %0d of %0d entries spilled %0d runs, expected %0d", serial, tile_inputs(serial),
                        spills_seen[serial], tile_spills(serial)));
+      if (tile_spills(serial) > 0)
+        spilled_delivered[lane_expected[serial]]++;
       void'(expected.pop_front());
       tiles_delivered++;
       count_tiles_out++;
@@ -1151,6 +1154,28 @@ module tsu_tb;
       fail($sformatf("%s: first read of SPILL_BASE_0 gave done %b PSLVERR %b data %08h", what, done, error, data));
   endtask
 
+  // A reset while a refetched tile of the lane leaves, with the fragment side holding a beat and one in the skid
+  // buffer behind it. Neither beat may appear after the reset, and the lane's next refetch starts clean.
+  task automatic reset_in_refetch(input int lane);
+    int held;
+    while (expected.size() == 0 || lane_expected[expected[0]] != lane || tile_spills(expected[0]) == 0 ||
+           out_beat < 20)
+      @(posedge clk);
+    frag_hold = 1;
+    held = 0;
+    while (held < 8) begin
+      @(posedge clk);
+      held = frag_valid && !frag_ready ? held + 1 : 0;
+    end
+    fork
+      pulse_core_reset(reset_cycles);
+      begin
+        wait (!rst_n);
+        frag_hold = 0;
+      end
+    join
+  endtask
+
   task automatic run_core_reset();
     release_resets();
     read_identity();
@@ -1162,10 +1187,14 @@ module tsu_tb;
     send_limit = tile_count;
     for (int round = 0; round < 3; round++) begin
       int spills;
+      int refetched;
       spills = memory.spill_count;
-      wait_spills(spills + 3 + round);
-      repeat (between(20, 400)) @(posedge clk);
-      if (round == 1) begin
+      refetched = spilled_delivered[lanes - 1];
+      if (round == 0) begin
+        reset_in_refetch(lanes - 1);
+      end else if (round == 1) begin
+        wait_spills(spills + 3 + round);
+        repeat (between(20, 400)) @(posedge clk);
 
         // a long reset, with APB accesses on both sides of the crossing while it is held
         fork
@@ -1181,10 +1210,23 @@ module tsu_tb;
           end
         join
       end else begin
+        wait_spills(spills + 3 + round);
+        repeat (between(20, 400)) @(posedge clk);
         pulse_core_reset(reset_cycles);
       end
       first_access_after_core_reset($sformatf("core reset %0d", round));
       restart_core(40'h00_4000_0000 + 40'h10_0000 * (round + 1), 1, $sformatf("core reset %0d", round));
+
+      // The binner stops after the next two turns of the lanes, which give the last lane a spilled tile again, so
+      // that large tiles are left for the later rounds.
+      if (round == 0) begin
+        send_limit = send_seq + 2 * lanes + 1;
+        while (spilled_delivered[lanes - 1] == refetched && (send_seq < send_limit || expected.size() != 0))
+          @(posedge clk);
+        if (spilled_delivered[lanes - 1] == refetched)
+          fail($sformatf("lane %0d delivered no refetched tile after core reset 0", lanes - 1));
+        send_limit = tile_count;
+      end
     end
     wait_delivered(tile_count);
     check_counters("after the core resets");
@@ -1463,6 +1505,30 @@ module tsu_tb;
     check_counters("spilled tiles");
   endtask
 
+  // SUSTAINED ONE-PASS TILES
+  // Tiles of 40 entries take one merge pass, and each lane gets one every 160 cycles. In a stream of equal tiles
+  // every lane's final pass is ready before its turn, so egress hands over between lanes with no idle cycle.
+  task automatic run_steady();
+    int handover;
+    release_resets();
+    read_identity();
+    program_bases(40'h00_0200_0000, 40'h1800);
+    enable_core(0);
+    wait_delivered(tile_count);
+    handover = 0;
+    for (int serial = 8; serial < tile_count - 5; serial++)
+      if (first_out_cycle[serial + 1] - last_out_cycle[serial] > 2) begin
+        handover += first_out_cycle[serial + 1] - last_out_cycle[serial] - 2;
+        fail($sformatf("%0d idle cycles at the egress hand-over from tile %0d to tile %0d",
+                       first_out_cycle[serial + 1] - last_out_cycle[serial] - 2, serial, serial + 1));
+      end
+    $display("steady: %0d entries of tiles 8 to %0d in %0d cycles, %0d idle hand-over cycles",
+             (tile_count - 12) * tile_inputs(8), tile_count - 5, first_out_cycle[tile_count - 4] - first_out_cycle[8],
+             handover);
+    check_counters("steady tiles");
+    check_idle_status(0, 0, "steady tiles");
+  endtask
+
   task automatic run_sparse();
     release_resets();
     read_identity();
@@ -1491,6 +1557,8 @@ module tsu_tb;
     memory.seed = 32'h1357_9BDF ^ (32'(seed) * 32'h85EB_CA6B);
     foreach (spills_seen[serial])
       spills_seen[serial] = 0;
+    foreach (spilled_delivered[lane])
+      spilled_delivered[lane] = 0;
     load_case(case_name);
     limit_ns = 2_000_000.0;
     fork
@@ -1511,6 +1579,7 @@ module tsu_tb;
       "directed": run_directed();
       "spill": run_spill();
       "sparse": run_sparse();
+      "steady": run_steady();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures come from the flow's stage reports; WNS and TNS are setup at the
+slow corner and hold at the fast one, with ideal clocks before the clock tree.
+
+===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
+Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
+===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
+r01  synthesis without ABC, no clock gates  synth   n/a     n/a     n/a      n/a       n/a  20,661        n/a
+r02  placement of r01                       placed  +96.7   0.0     -16.4    n/a       n/a  22,544        51.5%
+r03  synthesis with ABC and clock gates     synth   n/a     n/a     n/a      n/a       n/a  13,484        n/a
+r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a       n/a  15,453        51.9%
+===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
+
+Records:
+
+- r01-synth-noabc.rst
+- r02-place-noabc.rst
+- r03-synth-abc-gates.rst
+- r04-place-abc-gates.rst
