@@ -22,7 +22,7 @@ testbench run or flow run that covers the case.
        into Y.
      - high
      - The next tile goes into the bank that the final pass does not read, recorded per tile.
-     - ``test=directed``, ``test=random``
+     - ``test=directed``
    * - DR-2
      - Descending depths left the block complemented, and a direction write in mid-tile mixed keys.
      - high
@@ -32,17 +32,17 @@ testbench run or flow run that covers the case.
      - Lane gates closed at the first reset edge, so the lanes kept their power-up state.
      - high
      - Every gate is open while its domain is in reset, and the minimum reset length counts the edges needed.
-     - ``test=resets``
+     - ``test=core_reset``, ``test=both_resets``
    * - DR-4
      - Handshakes stayed live one edge into reset, taking a beat and an AW that were then lost.
      - high
      - Handshake outputs are ANDed with the synchronized reset, and ``rst_n`` also resets the AXI far end.
-     - ``test=resets``
+     - ``test=core_reset``, ``test=both_resets``
    * - DR-5
      - After a core reset a 600-entry tile spilled to the reset-value base before software could rewrite it.
      - high
      - ``CTRL.ENABLE`` resets to 0 and holds ``bin_ready`` low, and a sticky bit records the core reset.
-     - ``test=resets``
+     - ``test=core_reset``, ``test=both_resets``
    * - DR-6
      - Two gates in series put a lane 3 flop at about 415 ps in RVT and 322 ps in LVT.
      - high
@@ -57,7 +57,7 @@ testbench run or flow run that covers the case.
      - Handing egress from one lane to the next lost at least a cycle per tile.
      - medium
      - Credited input and egress FIFOs, with the final pass running ahead into the egress FIFO.
-     - ``test=workload``
+     - ``test=workload``, ``test=steady``
    * - DR-9
      - Eleven unoverlapped group starts of about 24 cycles give 1,032 cycles against 1,024.
      - medium
@@ -72,17 +72,17 @@ testbench run or flow run that covers the case.
      - Eight equal entries left the insertion sorter in the order 7 to 0.
      - medium
      - A new entry goes behind every held entry of equal depth.
-     - ``test=random``, ``test=directed``
+     - ``test=directed``
    * - DR-12
      - One lane's read data, issued without buffer room, held the read channel while the lane that had to finish first waited.
      - medium
      - A read is issued only with room for the whole burst, and read data has priority on the buffer port.
-     - ``test=directed``
+     - ``test=spill``
    * - DR-13
      - A tile over 512 entries could never be complete in staging, so handing over whole tiles deadlocked.
      - medium
      - A tile is assigned on its first beat and streamed through staging.
-     - ``test=random``
+     - ``test=random``, ``test=registers``, ``test=directed``
    * - DR-14
      - Entry 1025 started a fourth spill, an unaligned base crossed 4 KB, empty tiles overfilled the tile table, and a
        half-valid word had no place.
@@ -137,23 +137,23 @@ testbench run or flow run that covers the case.
      - high
      - A four-phase handshake with the rules of the specification, the core reset state listed as a crossing, and
        minimum reset lengths.
-     - ``test=resets``, ``test=apb``
+     - ``test=reset_sweep``, ``test=core_reset``, ``test=apb_reset``, ``test=both_resets``
    * - DR-24
      - A refetched way with an empty head and an unfinished run was taken as finished, and the tile left out of order.
      - medium
      - The merge stalls on such a way, with the stall condition registered.
-     - ``test=directed``
+     - ``test=spill``
    * - DR-25
      - An entry written as the lane gate opened was lost, and a lane that slept with an unpopped entry sent it twice.
      - medium
      - The lane wakes one cycle ahead and sleeps only when fully idle.
-     - ``test=random``, ``test=directed``
+     - ``test=sparse``
    * - DR-26
      - A failed spill refetched an older tile's run, a base written in two halves was torn, and a count of 3000 wrapped.
      - medium
      - Failed runs are dropped, error data is delivered as returned, flagged tiles are discarded, one base register, a
        saturating count.
-     - ``test=random``, ``test=directed``, ``test=apb``
+     - ``test=random``, ``test=registers``
    * - DR-27
      - The tools tie every clock gate's test pin low and find no scan cell in the Liberty.
      - medium
@@ -168,20 +168,20 @@ testbench run or flow run that covers the case.
      - With bases holding bits [39:12], lane 1 at 0x8000_1800 lost bit 11 and overwrote lane 0's third run.
      - high
      - The base register holds address bits [39:11].
-     - ``test=directed``, ``test=apb``
+     - ``test=registers``, ``test=random``
    * - R2-2
      - The ``pclk`` view of ``rst_n`` asserts asynchronously into the APB logic, so a lost write could be answered OKAY.
      - high
      - That view passes two further plain ``pclk`` flops before any APB logic uses it.
-     - sign-off run (crossing check), ``test=resets``
+     - sign-off run (crossing check), ``test=reset_sweep``
    * - R2-3
      - A lane gated with egress credits still returning lost them, and after eight sparse tiles the block hung.
      - high
      - A lane is idle only with every egress credit back and no credit pulse pending in either direction.
-     - ``test=directed``
+     - ``test=sparse``
    * - R2-4
      - A core reset in mid-tile let the binner continue the cut tile as a whole one and left the fragment front end with a
        tile that never ended.
      - medium
      - ``rst_n`` also resets the binner and the fragment front end, and the testbench resets its models with it.
-     - ``test=resets``
+     - every run (the binner, fragment and AXI models reset with ``rst_n``), ``test=core_reset``
