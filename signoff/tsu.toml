@@ -11,12 +11,10 @@ gds = "build/tsu/final/tsu.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tsu.sdc"]
-vars = { TSU_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsu.sdc"]
-vars = { TSU_MODE = "shift" }
 
 # MACROS
 [[macro]]

@@ -1,0 +1,63 @@
+# Asahikawa-TSU
+
+Asahikawa-TSU is the translucent tile sorter of a tile-based GPU. It takes translucent primitive references from the binner
+tile by tile, sorts each tile by depth in one of four sort lanes (stable, ascending or descending), and hands the sorted
+tiles to the fragment front end in arrival order. Tiles of more than 256 entries spill runs to the parameter buffer over a
+256-bit AXI4 master and merge them back. The block is one flat level, `tsu`, on ASAP7 at 800 MHz, with 17 SRAM macros and
+an APB register port on its own 100 MHz clock.
+
+![Placement of tsu, run r04](runs/r04-placed.png)
+
+Placement of run r04: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink, AXI master cyan,
+registers olive (flops by unit; other cells grey, macros hatched).
+
+**The design is not signed off.** The block is placed on its designed floorplan; scan stitching, the clock tree, routing,
+the sign-off run and the kit-update ECO are still to come.
+
+## Targets and results
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | `signoff --only bench` (test=workload) |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +151.5 ps, TNS 0, ideal clocks with 320 ps insertion | r04, placed |
+| Hold | 8 ps uncertainty, at FF | not judged before the clock tree | |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | not measured, no clock tree yet | |
+| SLVT share | <= 25% of cells | 0% (LVT only) | r04, `scripts/slvt_share.py` |
+| Cells banned by the kit update | 0 at every stage | 0 | r03 and r04, `scripts/banned_cells.py` |
+| Outline | rectangle 1.4:1 at 52% | 280.7 x 200.6 um core, 1.399, 52.0% | r04 floorplan |
+| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r04 floorplan |
+| Signal layers | M1 to M7, M8 and M9 power only | grid to M9 built; not routed yet | r04 |
+| Static IR drop | <= 3% per rail | not run | |
+| Size | about 50,000 cells planned | 90,443 logic cells at four lanes; planned size corrected in the specification | r03 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | `signoff --only coverage` |
+
+Figures of the physical runs are in [runs/](runs/README.rst). Sign-off figures will go to `runs/signoff.csv` once a whole
+run gives meaningful ones.
+
+## Layout of the repository
+
+- `rtl/`: SystemVerilog, one module per file; `tsu.sv` is the top.
+- `tb/`: the self-checking testbench (`tsu_tb.sv`, the AXI slave model) and the macro simulation models in `tb/macros/`.
+- `model/`: the Python reference model, its tests, and the generator of the cases in `tests/cases/`.
+- `constraints/tsu.sdc`: constraints for the modes `func` and `shift`, by clock and interface.
+- `flow/`: synthesis (ORFS with our own Yosys script), floorplan, power grid, scan swap and placement stages.
+- `scripts/`: own checks (floorplan and scan, SLVT share, cells the kit update bans), the layout picture, and the CI steps.
+- `signoff/`: the sign-off configuration `tsu.toml` and the locked limits.
+- `doc/`: specification, interface, integration notes and the design review table.
+- `runs/`: the table of runs, a record of each deciding run, and pictures.
+
+## Tools
+
+The project needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout, Python 3
+with pytest, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from a whole run
+counts as signed off.
+
+## Use
+
+    make test          # the CI steps: model tests, signoff lock/design/bench/mutants/coverage,
+                       # the flow through global placement, and signoff --early on the placed database
+    make place         # synthesis, floorplan, power grid, global and detailed placement into build/tsu/
+    make picture       # runs/placed.png from the placed database
+
+The test command is `make test`. build/ holds every generated file and is never committed.
