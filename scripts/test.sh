@@ -40,6 +40,30 @@ step lock-design-bench-mutants-coverage signoff_verdict build/signoff/ci -j 8 --
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
+# OWN CHECKS ON BAD INPUTS
+# Each check must fail with its own verdict on an input made bad on purpose; a crash does not count.
+fails_with() {
+  local says=$1
+  shift
+  local output
+  if output=$("$@" 2>&1); then
+    echo "$output"
+    echo "expected a failure"
+    return 1
+  fi
+  echo "$output" | grep -q -- "$says"
+}
+
+bad_floorplan() {
+  GOOD_ODB=build/tsu/floorplan.odb BAD_ODB=build/tsu/bad_floorplan.odb \
+    openroad -no_init -exit tests/cases/bad_floorplan.tcl > build/tsu/logs/bad_floorplan.log 2>&1 || return 1
+  CHECK_ODB=build/tsu/bad_floorplan.odb fails_with "checks failed" openroad -no_init -exit scripts/check_floorplan.tcl
+}
+
+step banned-cells-sees-bad fails_with "banned_cells 3" python3 scripts/banned_cells.py tests/cases/banned_cells.v
+step slvt-share-sees-bad fails_with "slvt_storage DFFHQNx1_ASAP7_75t_SL" python3 scripts/slvt_share.py tests/cases/banned_cells.v
+step floorplan-check-sees-bad bad_floorplan
+
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 step early signoff_verdict build/signoff/ci_early -j 8 --early build/tsu/place_global.odb
 
