@@ -35,6 +35,21 @@ the sign-off run and the kit-update ECO are still to come.
 Figures of the physical runs are in [runs/](runs/README.rst). Sign-off figures will go to `runs/signoff.csv` once a whole
 run gives meaningful ones.
 
+## Known weaknesses
+
+- Seven mutants survive the bench (numbers 17, 19, 30, 91, 98, 107 and 109 of the default draw). For each, the
+  change was traced and no stimulus within the specification changes a port: the lane term of STATUS.IDLE is always
+  covered by egress or the order queue, extra refetch-buffer reads are never used, and the rest touch state that is
+  cleared or reloaded before it can matter. This rests on reasoning, not on a proof.
+- Three branches are not covered (99.4%): the `test_mode` arm of the reset synchronizer, a clk-register access starting
+  while the previous acknowledge is still high, and one arm of the lane's spill record gather.
+- The lane's group overrun bound of 12 cycles, on which the fixed final-pass schedule rests, was searched exhaustively for
+  runs of 8, 12 and 16 entries only.
+- The bench does not write a spill base while its lane holds a tile, does not test a counter read in the cycle it
+  increments, and does not wrap a counter. Spill and refetch throughput on large tiles is not measured.
+- The metastability that the second `pclk` stage guards against cannot show in RTL simulation.
+- Egress flops sit in the middle of the die, not in the east strip that the plan gives them (run r04).
+
 ## Layout of the repository
 
 - `rtl/`: SystemVerilog, one module per file; `tsu.sv` is the top.
