@@ -11,6 +11,7 @@ r01  synthesis without ABC, no clock gates  synth   n/a     n/a     n/a      n/a
 r02  placement of r01                       placed  +96.7   0.0     -16.4    n/a       n/a  22,544        51.5%
 r03  synthesis with ABC and clock gates     synth   n/a     n/a     n/a      n/a       n/a  13,484        n/a
 r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a       n/a  15,453        51.9%
+r05  committed flow, scan enable buffered   placed  +122.3  0.0     -18.6    n/a       n/a  15,822        52.6%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -19,3 +20,4 @@ Records:
 - r02-place-noabc.rst
 - r03-synth-abc-gates.rst
 - r04-place-abc-gates.rst
+- r05-place-committed-flow.rst

@@ -6,9 +6,9 @@ tiles to the fragment front end in arrival order. Tiles of more than 256 entries
 256-bit AXI4 master and merge them back. The block is one flat level, `tsu`, on ASAP7 at 800 MHz, with 17 SRAM macros and
 an APB register port on its own 100 MHz clock.
 
-![Placement of tsu, run r04](runs/r04-placed.png)
+![Placement of tsu, run r05](runs/r05-placed.png)
 
-Placement of run r04: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink, AXI master cyan,
+Placement of run r05: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink, AXI master cyan,
 registers olive (flops by unit; other cells grey, macros hatched).
 
 **The design is not signed off.** The block is placed on its designed floorplan; scan stitching, the clock tree, routing,
@@ -19,14 +19,14 @@ the sign-off run and the kit-update ECO are still to come.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | `signoff --only bench` (test=workload) |
-| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +151.5 ps, TNS 0, ideal clocks with 320 ps insertion | r04, placed |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +122.3 ps, TNS 0, ideal clocks with 320 ps insertion; merge recurrence +458.7 ps | r05, placed |
 | Hold | 8 ps uncertainty, at FF | not judged before the clock tree | |
 | Insertion delay on `clk` | <= 350 ps (320 at freeze) | not measured, no clock tree yet | |
-| SLVT share | <= 25% of cells | 0% (LVT only) | r04, `scripts/slvt_share.py` |
+| SLVT share | <= 25% of cells | 0% (LVT only) | r04 and r05, `scripts/slvt_share.py` |
 | Cells banned by the kit update | 0 at every stage | 0 | r03 and r04, `scripts/banned_cells.py` |
-| Outline | rectangle 1.4:1 at 52% | 280.7 x 200.6 um core, 1.399, 52.0% | r04 floorplan |
-| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r04 floorplan |
-| Signal layers | M1 to M7, M8 and M9 power only | grid to M9 built; not routed yet | r04 |
+| Outline | rectangle 1.4:1 at 52% | 280.7 x 200.6 um core, 1.399, 52.0% | r05 floorplan |
+| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r05 floorplan |
+| Signal layers | M1 to M7, M8 and M9 power only | grid to M9 built; not routed yet | r05 |
 | Static IR drop | <= 3% per rail | not run | |
 | Size | about 50,000 cells planned | 90,443 logic cells at four lanes; planned size corrected in the specification | r03 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
@@ -48,7 +48,7 @@ run gives meaningful ones.
 - The bench does not write a spill base while its lane holds a tile, does not test a counter read in the cycle it
   increments, and does not wrap a counter. Spill and refetch throughput on large tiles is not measured.
 - The metastability that the second `pclk` stage guards against cannot show in RTL simulation.
-- Egress flops sit in the middle of the die, not in the east strip that the plan gives them (run r04).
+- Egress flops sit in the middle of the die, not in the east strip that the plan gives them (runs r04 and r05).
 
 ## Layout of the repository
 
