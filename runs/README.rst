@@ -12,6 +12,7 @@ r02  placement of r01                       placed  +96.7   0.0     -16.4    n/a
 r03  synthesis with ABC and clock gates     synth   n/a     n/a     n/a      n/a       n/a  13,484        n/a
 r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a       n/a  15,453        51.9%
 r05  committed flow, scan enable buffered   placed  +122.3  0.0     -18.6    n/a       n/a  15,822        52.6%
+r06  stock clock tree on r05, no repair     cts     -364.2  -3,338  -523.7   n/a       n/a  n/a           n/a
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -21,3 +22,4 @@ Records:
 - r03-synth-abc-gates.rst
 - r04-place-abc-gates.rst
 - r05-place-committed-flow.rst
+- r06-stock-clock-tree-trial.rst
