@@ -29,3 +29,7 @@ standard-cell area (um2)       20,661    13,484
 =============================  ========  ========
 
 The logic count sets the lane count by the specification's rule, and stays at four lanes (see the specification, Units).
+
+``signoff run signoff/tsu.toml --only gatesim`` on this netlist (register gates still in series, as synthesis leaves them)
+passed all 12 bench runs from three random starts and from all ones; its final-netlist half could not run, since no routed
+database exists yet.
