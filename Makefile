@@ -11,7 +11,7 @@ OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 PYTHON   = python3
 LOGS     = $(BUILD)/logs
 
-.PHONY: test synth floorplan pdn global-place place ci-flow check-floorplan check-cells picture
+.PHONY: test synth floorplan pdn global-place place cts ci-flow check-floorplan check-cells insertion-delay scan-shift picture
 
 # INPUT STAMPS
 # Each stage depends on a stamp of its inputs' content, so a fresh checkout with new file dates rebuilds nothing.
@@ -26,7 +26,8 @@ $(eval $(call stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth
 $(eval $(call stamp,floorplan,flow/setup.tcl flow/floorplan.tcl flow/clock_gates.tcl flow/pins.tcl))
 $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_swap.tcl flow/pins.tcl flow/report.tcl constraints/tsu.sdc))
-$(eval $(call stamp,place,flow/place.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
 FORCE:
@@ -54,6 +55,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global-place: $(BUILD)/place_global.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth/tsu.v $(STAMPS)/floorplan.sha
 	mkdir -p $(LOGS)
@@ -68,7 +70,14 @@ $(BUILD)/place_global.odb: $(BUILD)/pdn.odb $(STAMPS)/global_place.sha
 $(BUILD)/placed.odb: $(BUILD)/place_global.odb $(STAMPS)/place.sha
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
 # OWN CHECKS
+# Insertion delay at SS to every clock pin, SRAMs and clock gates included, against the 350 ps cap.
+insertion-delay: $(BUILD)/cts.odb
+	INSERTION_ODB=$(BUILD)/cts.odb $(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+
 check-floorplan: $(BUILD)/floorplan.odb
 	CHECK_ODB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	if [ -f $(BUILD)/placed.odb ]; then \
@@ -79,6 +88,15 @@ check-cells: $(BUILD)/synth/tsu.v
 	  echo "$$netlist"; \
 	  $(PYTHON) scripts/banned_cells.py $$netlist && $(PYTHON) scripts/slvt_share.py $$netlist || exit 1; \
 	done
+
+# SCAN SHIFT
+# A pattern is shifted through every chain of the placed netlist, or of the one named by SCAN_NETLIST.
+SCAN_NETLIST ?= $(BUILD)/placed.v
+
+scan-shift: $(BUILD)/placed.odb
+	mkdir -p $(LOGS)
+	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
+	  --work $(BUILD)/scan_shift 2>&1 | tee $(LOGS)/scan_shift.log
 
 # CI
 # The flow through global placement stops on an unconstrained endpoint, a constraint that names

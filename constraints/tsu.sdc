@@ -104,6 +104,12 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# The tester holds both resets inactive while it shifts. With test_mode selecting the raw resets, they would
+# otherwise reach the handshake outputs through the reset AND in the same cycle.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {rst_n presetn}]
+}
+
 # CROSSINGS BETWEEN CLK AND PCLK
 # Every path between the two clocks is the APB request and acknowledge handshake: the levels enter
 # two-flop synchronizers, and the address, data and read data are held stable while they cross.

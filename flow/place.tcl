@@ -21,6 +21,9 @@ repair_timing -setup -repair_tns 100
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+
+# Chains are stitched by the legal locations. Stitching moves and adds no cell.
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 report_stage placed
 write_db $build/placed.odb

@@ -13,6 +13,7 @@ r03  synthesis with ABC and clock gates     synth   n/a     n/a     n/a      n/a
 r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a       n/a  15,453        51.9%
 r05  committed flow, scan enable buffered   placed  +122.3  0.0     -18.6    n/a       n/a  15,822        52.6%
 r06  stock clock tree on r05, no repair     cts     -364.2  -3,338  -523.7   n/a       n/a  n/a           n/a
+r07  own clock-tree stage, repaired         cts     +64.9   0.0     +7.8     n/a       n/a  n/a           57.2%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -23,3 +24,4 @@ Records:
 - r04-place-abc-gates.rst
 - r05-place-committed-flow.rst
 - r06-stock-clock-tree-trial.rst
+- r07-clock-tree-trial.rst
