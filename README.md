@@ -11,8 +11,9 @@ an APB register port on its own 100 MHz clock.
 Placement of run r05: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink, AXI master cyan,
 registers olive (flops by unit; other cells grey, macros hatched).
 
-**The design is not signed off.** The block is placed on its designed floorplan; scan stitching, the clock tree, routing,
-the sign-off run and the kit-update ECO are still to come.
+**The design is not signed off.** The block is placed on its designed floorplan with 16 scan chains stitched. A first
+clock-tree stage exists but misses the insertion cap. Routing, GDS, the whole sign-off run, RTL freeze and the kit-update
+ECO are still to come.
 
 ## Targets and results
 
@@ -20,8 +21,8 @@ the sign-off run and the kit-update ECO are still to come.
 |---|---|---|---|
 | Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | `signoff --only bench` (test=workload) |
 | Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +122.3 ps, TNS 0, ideal clocks with 320 ps insertion; merge recurrence +458.7 ps | r05, placed |
-| Hold | 8 ps uncertainty, at FF | not judged before the clock tree | |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | not measured, no clock tree yet | |
+| Hold | 8 ps uncertainty, at FF | +7.8 ps after the first clock tree and repair (trial on a copy of r05) | r07 |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | **496 ps, missed** (open in signoff/pending) | r07, `scripts/insertion_delay.tcl` |
 | SLVT share | <= 25% of cells | 0% (LVT only) | r04 and r05, `scripts/slvt_share.py` |
 | Cells banned by the kit update | 0 at every stage | 0 | r03 and r04, `scripts/banned_cells.py` |
 | Outline | rectangle 1.4:1 at 52% | 280.7 x 200.6 um core, 1.399, 52.0% | r05 floorplan |
@@ -73,6 +74,9 @@ counts as signed off.
     make test          # the CI steps: model tests, signoff lock/design/bench/mutants/coverage,
                        # the flow through global placement, and signoff --early on the placed database
     make place         # synthesis, floorplan, power grid, global and detailed placement into build/tsu/
+    make cts           # the clock-tree stage on the placed database
+    make scan-shift    # a pattern through every scan chain of the placed netlist
+    make insertion-delay
     make picture       # runs/placed.png from the placed database
 
 The test command is `make test`. build/ holds every generated file and is never committed.
