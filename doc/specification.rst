@@ -469,13 +469,15 @@ Scan
 
 Every flop but the reset synchronizers is a scan flop. There are 16 chains:
 
-- chains 0 to 14 on ``clk``, balanced in length
-- chain 15 on ``pclk``, about 100 flops
+- chains 0 to 14 on ``clk``, balanced in length (1,660 or 1,661 flops each at four lanes)
+- chain 15 on ``pclk``, with the 82 flops of that domain
 
 Chains are stitched by placement. No chain crosses a clock domain or ends on a synchronizer's first stage. ASAP7's scan flop
 has only an inverted output, so chains invert, and each chain's inversion count is recorded with its order. The Liberty has
-no scan-cell groups, so scan flops are swapped and stitched by our own odb script. A project script shifts a pattern through
-every chain of the final netlist in simulation. ``scan_out`` is tied low in the RTL until stitching connects it.
+no scan-cell groups, so scan flops are swapped and stitched by our own odb script. The ``clk`` flops are cut west to east
+into 15 groups of equal count, and each chain runs north through the west half of its group and back south through the east
+half, row by row. A synchronizer's first stage is always followed directly by its second. A project script shifts a pattern
+through every chain of the placed netlist in simulation and checks it at ``scan_out`` with the chain's inversions. ``scan_out`` is tied low in the RTL until stitching connects it.
 
 
 Floorplan
