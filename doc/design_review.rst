@@ -47,7 +47,7 @@ testbench run or flow run that covers the case.
      - Two gates in series put a lane 3 flop at about 415 ps in RVT and 322 ps in LVT.
      - high
      - One gate per register, LVT tree cells and gates of x4 or more, and a stage-by-stage budget.
-     - sign-off run (insertion-delay script)
+     - run r03 (156 register gates moved off the lane gates); run r07 (``make insertion-delay``: 496 ps, still open)
    * - DR-7
      - A 300-entry tile of equal depths with the resident run on way 0 emitted entries 256 to 299 first.
      - high
@@ -158,7 +158,7 @@ testbench run or flow run that covers the case.
      - The tools tie every clock gate's test pin low and find no scan cell in the Liberty.
      - medium
      - A netlist step ties the test pins to ``scan_en``, and our odb script swaps and stitches scan flops.
-     - sign-off run (scan shift simulation)
+     - ``make scan-shift`` (all 16 chains pass on the placed netlist; a broken chain fails)
    * - DR-28
      - ``test_mode`` had no function, so synchronous resets could not be controlled in capture.
      - low
