@@ -4,7 +4,15 @@ read_sdc constraints/tsu.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database is extracted; before routing, wires are estimated from the placement.
+if {[info exists ::env(INSERTION_EXTRACT)] && $::env(INSERTION_EXTRACT) eq "1"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set limit 350
 if {[info exists ::env(INSERTION_LIMIT_PS)] && $::env(INSERTION_LIMIT_PS) ne ""} {
@@ -68,6 +76,47 @@ dict for {name entry} $pins {
     }
   }
 }
+
+# PORT REGISTERS
+# Registers that take an input port or drive an output port, on clk. Their spread of latest arrival is the skew that
+# the port budgets see.
+set port_registers {}
+set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports {rst_n presetn}]]
+set port_pins {}
+foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_pins [$end pin]
+}
+foreach end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1] {
+  foreach pin [lreverse [[$end path] pins]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend port_pins $pin
+      break
+    }
+  }
+}
+foreach pin $port_pins {
+  if {[get_property $pin is_port]} continue
+  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+    dict set port_registers [get_full_name $clock_pin] $clock_pin
+  }
+}
+set port_lowest 1e9
+set port_highest -1e9
+set port_count 0
+dict for {name pin} $port_registers {
+  set times [arrivals $pin]
+  if {![dict exists $times clk]} continue
+  set late [dict get $times clk max]
+  set port_lowest [expr {min($port_lowest, $late)}]
+  set port_highest [expr {max($port_highest, $late)}]
+  incr port_count
+}
+if {$port_count == 0} {
+  puts "FAIL: no port register on clk has a propagated arrival"
+  exit 1
+}
+puts [format "\nport registers on clk: %d, latest arrival %.1f to %.1f ps, skew %.1f ps" $port_count $port_lowest \
+  $port_highest [expr {$port_highest - $port_lowest}]]
 
 # SUMMARY AND LIMIT
 set latest 0.0

@@ -37,6 +37,9 @@ step model python3 -m pytest -q model
 # FUNCTION
 step lock-design-bench-mutants-coverage signoff_verdict build/signoff/ci -j 8 --only lock,design,bench,mutants,coverage
 
+# FOUR-STATE RESET CHECK
+step xprop python3 tests/xprop/xprop.py --work build/xprop
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 
@@ -63,6 +66,8 @@ bad_floorplan() {
 step banned-cells-sees-bad fails_with "banned_cells 3" python3 scripts/banned_cells.py tests/cases/banned_cells.v
 step slvt-share-sees-bad fails_with "slvt_storage DFFHQNx1_ASAP7_75t_SL" python3 scripts/slvt_share.py tests/cases/banned_cells.v
 step floorplan-check-sees-bad bad_floorplan
+step xprop-sees-bad fails_with "XPROP FAIL rtl with xprop_lost_reset.patch: .*unknown" \
+  python3 tests/xprop/xprop.py --patch tests/cases/xprop_lost_reset.patch --work build/xprop_lost_reset
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 step early signoff_verdict build/signoff/ci_early -j 8 --early build/tsu/place_global.odb

@@ -39,3 +39,57 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after synthesis by our own placement script"
+
+# CROSSINGS
+# The APB slave carries each access into clk by a four-phase request and acknowledge, each through a two-flop
+# synchronizer; the held address, write data and read data stay stable while the handshake crosses.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "four-phase APB handshake: the pclk request and the clk acknowledge are levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+to = ["u_regs.u_core_state_sync.stage1"]
+reason = "core reset state seen from pclk: the synchronized core reset is a level held at least 32 clk cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through two-flop synchronizers in clk and, for the APB view, in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through a two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_word", "u_regs.hold_write", "u_regs.hold_write_data"]
+reason = "APB address, direction and write data held in pclk from the request until the acknowledge returns; clk samples them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+reason = "read data held in clk from the acknowledge until the request falls; pclk samples it only after the synchronized acknowledge rises"
+
+# POWER
+# Feed points model the chip grid: one a rail on a 50 um grid, on the M9 straps (scripts/feed_points.tcl writes these two lines).
+[power]
+sources.VDD = [["M9", 8.48, 26.39], ["M9", 8.48, 76.39], ["M9", 8.48, 126.39], ["M9", 8.48, 176.38], ["M9", 73.28, 26.39], ["M9", 73.28, 76.39], ["M9", 73.28, 126.39], ["M9", 73.28, 176.38], ["M9", 116.48, 26.39], ["M9", 116.48, 76.39], ["M9", 116.48, 126.39], ["M9", 116.48, 176.38], ["M9", 159.68, 26.39], ["M9", 159.68, 76.39], ["M9", 159.68, 126.39], ["M9", 159.68, 176.38], ["M9", 224.48, 26.39], ["M9", 224.48, 76.39], ["M9", 224.48, 126.39], ["M9", 224.48, 176.38], ["M9", 267.68, 26.39], ["M9", 267.68, 76.39], ["M9", 267.68, 126.39], ["M9", 267.68, 176.38]]
+sources.VSS = [["M9", 6.48, 26.39], ["M9", 6.48, 76.39], ["M9", 6.48, 126.39], ["M9", 6.48, 176.38], ["M9", 71.28, 26.39], ["M9", 71.28, 76.39], ["M9", 71.28, 126.39], ["M9", 71.28, 176.38], ["M9", 114.48, 26.39], ["M9", 114.48, 76.39], ["M9", 114.48, 126.39], ["M9", 114.48, 176.38], ["M9", 157.68, 26.39], ["M9", 157.68, 76.39], ["M9", 157.68, 126.39], ["M9", 157.68, 176.38], ["M9", 222.48, 26.39], ["M9", 222.48, 76.39], ["M9", 222.48, 126.39], ["M9", 222.48, 176.38], ["M9", 265.68, 26.39], ["M9", 265.68, 76.39], ["M9", 265.68, 126.39], ["M9", 265.68, 176.38]]
+
+# OUTLINE
+# Fixed at RTL freeze, 282.906 x 202.770 um; the bounds allow for rounding only.
+[[goal]]
+figure = "die_width_um"
+min = 282.90
+max = 282.91
+
+[[goal]]
+figure = "die_height_um"
+min = 202.76
+max = 202.78
