@@ -11,7 +11,7 @@ OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 PYTHON   = python3
 LOGS     = $(BUILD)/logs
 
-.PHONY: test synth floorplan pdn global-place place cts ci-flow check-floorplan check-cells insertion-delay scan-shift picture
+.PHONY: test synth floorplan pdn global-place place cts global-route route final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture
 
 # INPUT STAMPS
 # Each stage depends on a stamp of its inputs' content, so a fresh checkout with new file dates rebuilds nothing.
@@ -28,6 +28,9 @@ $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_swap.tcl flow/pins.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,cts,flow/cts.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,route,flow/detail_route.tcl))
+$(eval $(call stamp,final,flow/final.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
 FORCE:
@@ -56,6 +59,10 @@ pdn: $(BUILD)/pdn.odb
 global-place: $(BUILD)/place_global.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final/tsu.odb
+gds: $(BUILD)/final/tsu.gds
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth/tsu.v $(STAMPS)/floorplan.sha
 	mkdir -p $(LOGS)
@@ -72,6 +79,34 @@ $(BUILD)/placed.odb: $(BUILD)/place_global.odb $(STAMPS)/place.sha
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sha
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
+
+# Detailed routing takes most of the run, so it gets twice the threads of the other stages.
+ROUTE_CORES := 8
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
+	openroad -threads $(ROUTE_CORES) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
+
+$(BUILD)/final/tsu.odb: $(BUILD)/route.odb $(STAMPS)/final.sha
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# GDS
+# The platform's KLayout technology is written with the LEF paths of this build; cells come from the LVT library,
+# and the SRAMs, which have no layout in the platform, stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD)/final/tsu.gds: $(BUILD)/final/tsu.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/final/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final --lef-files $(BUILD)/final/klayout_tech.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsu -rd in_def=$(BUILD)/final/tsu.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file="" -rd out_file=$@.part \
+	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(LOGS)/gds.log
+	mv $@.part $@
 
 # OWN CHECKS
 # Insertion delay at SS to every clock pin, SRAMs and clock gates included, against the 350 ps cap.
@@ -97,6 +132,85 @@ scan-shift: $(BUILD)/placed.odb
 	mkdir -p $(LOGS)
 	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
 	  --work $(BUILD)/scan_shift 2>&1 | tee $(LOGS)/scan_shift.log
+
+# HAND-OFF VIEWS
+# Each Liberty and SPEF corner is written in a session of its own, and the Liberty and SDC views read the SPEF of
+# their corner back. Sessions run one at a time, since each takes NUM_CORES threads.
+$(eval $(call stamp,views,flow/views.tcl flow/views_setup.tcl constraints/tsu.sdc))
+VIEWS        = $(BUILD)/views
+FINAL_ODB    = $(BUILD)/final/tsu.odb
+VIEW_CORNERS = slow typical fast
+VIEW_SPEFS   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tsu_$(corner).spef)
+VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tsu_$(corner).lib)
+
+define view_session
+	mkdir -p $(LOGS)
+	VIEW=$(1) VIEW_CORNER=$(2) VIEW_ODB=$(FINAL_ODB) VIEW_OUT=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee $(LOGS)/views_$(1)$(if $(2),_$(2)).log || { rm -f $@; exit 1; }
+endef
+
+.PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc
+.NOTPARALLEL: views views-liberty views-spef
+views: views-gds views-lef views-liberty views-netlist views-spef views-sdc
+views-gds: $(BUILD)/final/tsu.gds
+views-lef: $(VIEWS)/tsu.lef
+views-liberty: $(VIEW_LIBS)
+views-netlist: $(VIEWS)/tsu.v
+views-spef: $(VIEW_SPEFS)
+views-sdc: $(VIEWS)/tsu.sdc
+
+$(VIEWS)/tsu.lef: $(FINAL_ODB) $(STAMPS)/views.sha
+	$(call view_session,lef)
+
+$(VIEWS)/tsu.v: $(FINAL_ODB) $(STAMPS)/views.sha
+	$(call view_session,netlist)
+
+$(VIEW_SPEFS): $(VIEWS)/tsu_%.spef: $(FINAL_ODB) $(STAMPS)/views.sha
+	$(call view_session,spef,$*)
+
+$(VIEW_LIBS): $(VIEWS)/tsu_%.lib: $(VIEWS)/tsu_%.spef
+	$(call view_session,liberty,$*)
+
+$(VIEWS)/tsu.sdc: $(VIEWS)/tsu_slow.spef
+	$(call view_session,sdc,slow)
+
+# FOUR-STATE RESET CHECK
+# A short Icarus run of the RTL from unknown flops and inputs: no control output may be unknown once its reset asserts.
+xprop:
+	mkdir -p $(LOGS)
+	$(PYTHON) tests/xprop/xprop.py --work $(BUILD)/xprop 2>&1 | tee $(LOGS)/xprop.log
+
+# SIGN-OFF
+# The whole sign-off run on the final database and GDS, then the project's own checks on the same build. Every step
+# runs even after one fails; the target fails if any did.
+OWN_CHECKS = xprop scan-shift-final insertion-delay-final check-floorplan-final check-cells-final
+
+.PHONY: signoff signoff-run $(OWN_CHECKS)
+signoff: $(BUILD)/final/tsu.gds
+	failed=""; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "sign-off steps passed: signoff-run $(OWN_CHECKS)"
+
+signoff-run: $(BUILD)/final/tsu.gds
+	signoff run signoff/tsu.toml -j 8 2>&1 | tee $(LOGS)/signoff.log
+
+scan-shift-final: $(BUILD)/final/tsu.odb
+	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD)/final/tsu.v --chains $(BUILD)/scan_chains.txt \
+	  --work $(BUILD)/scan_shift_final 2>&1 | tee $(LOGS)/scan_shift_final.log
+
+insertion-delay-final: $(BUILD)/final/tsu.odb
+	INSERTION_ODB=$(BUILD)/final/tsu.odb INSERTION_EXTRACT=1 INSERTION_LIMIT_PS=320 $(OPENROAD) scripts/insertion_delay.tcl \
+	  2>&1 | tee $(LOGS)/insertion_delay_final.log
+
+check-floorplan-final: $(BUILD)/final/tsu.odb
+	CHECK_ODB=$(BUILD)/final/tsu.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+
+check-cells-final: $(BUILD)/final/tsu.odb
+	$(PYTHON) scripts/banned_cells.py $(BUILD)/final/tsu.v
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/final/tsu.v
 
 # CI
 # The flow through global placement stops on an unconstrained endpoint, a constraint that names

@@ -5,12 +5,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 read_sdc constraints/tsu.sdc
 source flow/report.tcl
 set block [ord::get_db_block]
+set tree_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on its macro tree beside the clock gates. Their clock pins are taken off before the
 # tree is built and hung on the register tree under the same clock afterwards.
 set sram_nets {}
-set sram_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm clk]
@@ -18,18 +18,239 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
-# TREE
-# Clock wires are estimated on M5, where the trunk runs. The tree is fed from the clk pin at the middle of the south edge.
+# PLACEMENT HELPERS
+# A buffer that lands on a macro or its halo is moved out across the nearest macro edge.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 3000}] [expr {[$box xMax] + 3000}] \
+      [expr {[$box yMax] + 3000}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Groups of at most limit points and at most span across, split at the median of the longer side.
+proc split_groups {points limit {span 1e12}} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] == 1 || [llength $points] <= $limit && max($width, $height) <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+# A placed buffer at x, y whose output net takes the given input pins.
+proc tree_buffer {name master x y loads} {
+  set buffer [odb::dbInst_create $::block $master "clkbuf_$name"]
+  set net [odb::dbNet_create $::block "clknet_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  lassign [clear_of_macros $x $y] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# One level of buffers over groups of points; each point is x, y and the input pin to drive.
+proc buffer_level {prefix points limit {span 1e12}} {
+  set level {}
+  set count 0
+  foreach group [split_groups $points $limit $span] {
+    lassign [centre $group] x y
+    set buffer [tree_buffer "${prefix}_[incr count]" $::tree_master $x $y [lmap point $group {lindex $point 2}]]
+    lappend level [list $x $y [$buffer findITerm A]]
+  }
+  return $level
+}
+
+# CLOCK GATES AT THEIR REGISTERS
+# Each gate on clk moves to the middle of the registers it drives, so that the tree below it is as short as it can be.
+# A gate whose registers spread over much of the die, as a lane gate's do, drives one strong buffer, and that drives a
+# few more, each in the middle of one part of the registers. The builder makes the trees below those.
+set spread_limit 150000
+set clock_net [$block findNet clk]
+set gate_points {}
+set free_points {}
+set gated_nets {}
+set spread_gates {}
+set count 0
+foreach load [$clock_net getITerms] {
+  set inst [$load getInst]
+  lassign [$load getAvgXY] found x y
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend free_points [list $x $y $load]
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      lappend sinks [list $sink_x $sink_y $sink]
+    }
+  }
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$spread > $spread_limit} {
+    set driver [tree_buffer "spread_driver_[incr count]" $tree_master 0 0 {}]
+    [$driver findITerm A] connect $gated_net
+    foreach group [split_groups $sinks [expr {([llength $sinks] + 3) / 4}]] {
+      set group_xs [lsort -real [lmap sink $group {lindex $sink 0}]]
+      set group_ys [lsort -real [lmap sink $group {lindex $sink 1}]]
+      set buffer [tree_buffer "spread_[incr count]" $tree_master \
+        [expr {([lindex $group_xs 0] + [lindex $group_xs end]) / 2}] \
+        [expr {([lindex $group_ys 0] + [lindex $group_ys end]) / 2}] [lmap sink $group {lindex $sink 2}]]
+      [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+      lappend gated_nets [[[$buffer findITerm Y] getNet] getName]
+    }
+    lappend spread_gates [list $inst $driver]
+    continue
+  }
+  lappend gated_nets [$gated_net getName]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation $x $y
+  lappend gate_points [list $x $y $load]
+}
+
+# FREE REGISTER TAPS
+# Registers without a gate hang on taps of their own, one buffer below the trunk point that feeds the gates. That buffer
+# stands in for the gate's delay, so the trees below gates and below taps start level.
+set free_limit 64
+set free_nets {}
+set free_taps {}
+set count 0
+foreach group [split_groups $free_points $free_limit] {
+  lassign [centre $group] x y
+  set buffer [tree_buffer "free_[incr count]" $tree_master $x $y [lmap point $group {lindex $point 2}]]
+  lappend free_nets [[[$buffer findITerm Y] getNet] getName]
+  lappend free_taps [list $x $y [$buffer findITerm A]]
+}
+
+# GATE TAPS AND TRUNK
+# Taps drive the gates and free taps within 40 um of them directly. Above them the trunk joins groups of four until one
+# hub can drive the rest.
+set level [buffer_level tap [concat $gate_points $free_taps] 16 40000]
+set depth 0
+while {[llength $level] > 6} {
+  set level [buffer_level "trunk[incr depth]" $level 4]
+}
+set level [buffer_level hub $level 6]
+lassign [lindex $level 0] hub_x hub_y hub_pin
+set hub [$hub_pin getInst]
+
+# PORT BUFFER
+# The port's own driver would charge the trunk wire, so a buffer at the clk pin takes it. If the hub stands far north,
+# a repeater halfway keeps that wire short.
+set pin_box [[$block findBTerm clk] getBBox]
+set port_x [$pin_box xMin]
+set port_y [expr {[$pin_box yMax] + 1000}]
+if {abs($hub_x - $port_x) + abs($hub_y - $port_y) > 120000} {
+  set repeater [tree_buffer trunk_port $tree_master $port_x [expr {($port_y + $hub_y) / 2}] [list $hub_pin]]
+  set hub_pin [$repeater findITerm A]
+}
+set port_buffer [tree_buffer port $tree_master $port_x $port_y [list $hub_pin]]
+[$port_buffer findITerm A] connect $clock_net
+
+# TRUNK STRAIGHTENED
+# Each hub and trunk buffer moves from the middle of its loads most of the way back toward its driver, and each tap a
+# little, so that the run from the pin to a gate makes no detour through the middle of every group.
+proc straighten {driver} {
+  lassign [$driver getLocation] driver_x driver_y
+  foreach load [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal]} continue
+    switch -glob [$inst getName] {
+      clkbuf_hub_* - clkbuf_trunk[0-9]* { set share 0.35 }
+      clkbuf_tap_* { set share 0.7 }
+      default { continue }
+    }
+    lassign [$inst getLocation] x y
+    lassign [clear_of_macros [expr {$driver_x + $share * ($x - $driver_x)}] \
+      [expr {$driver_y + $share * ($y - $driver_y)}]] x y
+    $inst setLocation $x $y
+    straighten $inst
+  }
+}
+straighten $port_buffer
+
+# SPREAD GATES AT THE HUB
+# A spread gate's registers are reached through its own buffers, so the gate and its driver stand beside the hub and
+# take the hub's output before any further trunk stage. A repeater halfway out to each of the driver's buffers splits
+# that long run in two.
+set hub_net [[$hub findITerm Y] getNet]
+lassign [$hub getLocation] hub_x hub_y
+set offset 0
+foreach entry $spread_gates {
+  lassign $entry gate driver
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $hub_net
+  lassign [clear_of_macros [expr {$hub_x + $offset}] [expr {$hub_y + 2000}]] x y
+  $gate setLocation $x $y
+  $driver setLocation $x [expr {$y + 1000}]
+  set offset [expr {$offset + 3000}]
+  foreach load [[[$driver findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] buffer_x buffer_y
+    set repeater [tree_buffer "spread_repeater_[incr count]" $tree_master [expr {($x + $buffer_x) / 2}] \
+      [expr {($y + $buffer_y) / 2}] [list $load]]
+    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
+  }
+}
+
+# LOCAL TREES
+# The builder gets only the free taps and the gated nets, so it leaves the trunk and taps as placed. The pclk tree is
+# built whole.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set apb_nets [list pclk]
+foreach load [[$block findNet pclk] getITerms] {
+  set inst [$load getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend apb_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
-  -no_insertion_delay
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -no_insertion_delay -clk_nets [join [concat $free_nets $gated_nets $apb_nets]]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own at its clock pin, fed from the net that feeds the nearest register leaf under
-# its own clock net. So an SRAM behind a lane gate stays behind it, and no long leaf wire reaches its pin.
-proc leaf_buffers {root} {
-  set leaves {}
+# Each SRAM gets a buffer of its own, placed halfway from the nearest tree buffer under its own clock net to its pin, and
+# fed one level above that buffer. So an SRAM behind a lane gate stays behind it, no long wire hangs on a shared net,
+# and the large clock pin and its wire take the place of a tree level.
+proc tree_buffers {root} {
+  set buffers {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -39,64 +260,42 @@ proc leaf_buffers {root} {
       set inst [$load getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
+      if {$output eq "NULL" || [string match clknet_sram_* [$output getName]]} continue
       lappend pending $output
-      foreach sink [$output getITerms] {
-        set master [[[$sink getInst] getMaster] getName]
-        if {[string match *DFF* $master] || [string match SDF* $master]} {
-          lappend leaves $inst
-          break
-        }
-      }
+      lappend buffers $inst
     }
   }
-  return $leaves
+  return $buffers
 }
 
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set sram_count 0
 dict for {name net_name} $sram_nets {
   set clock_pin [[$block findInst $name] findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
   set nearest NULL
   set best_distance 0
-  foreach leaf [leaf_buffers [$block findNet $net_name]] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach buffer [tree_buffers [$block findNet $net_name]] {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$nearest eq "NULL" || $distance < $best_distance} {
-      set nearest $leaf
+      set nearest $buffer
       set best_distance $distance
     }
   }
   if {$nearest eq "NULL"} {
-    error "cts.tcl: no register leaf under $net_name for $name"
+    error "cts.tcl: no tree buffer under $net_name for $name"
   }
   set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_[incr sram_count]"]
-  set leaf_net [odb::dbNet_create $block "clknet_sram_$sram_count"]
-  $leaf_net setSigType CLOCK
+  set feed_driver [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$feed_driver getMaster] getName]]} {
+    set feed [[$feed_driver findITerm A] getNet]
+  }
+  lassign [$nearest getLocation] near_x near_y
+  set buffer [tree_buffer "sram_[incr sram_count]" $tree_master [expr {($near_x + $x) / 2}] [expr {($near_y + $y) / 2}] \
+    [list $clock_pin]]
   [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf_net
-  $clock_pin connect $leaf_net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s on %s, fed from %s" $name [$leaf_net getName] [$feed getName]]
+  puts [format "SRAM %s fed from %s, %.1f um from %s" $name [$feed getName] [microns $best_distance] [$nearest getName]]
 }
-
-# PORT BUFFER
-# The port's own driver would charge the wire to the tree's first buffer, so a buffer at the clk pin takes it.
-set port_net [$block findNet clk]
-set root_net [odb::dbNet_create $block clk_port]
-$root_net setSigType CLOCK
-foreach load [$port_net getITerms] {
-  $load disconnect
-  $load connect $root_net
-}
-set port_buffer [odb::dbInst_create $block $leaf_master clkbuf_port]
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $root_net
-set pin_box [[$block findBTerm clk] getBBox]
-$port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 1000}]
-$port_buffer setPlacementStatus PLACED
 
 detailed_placement
 check_placement -verbose

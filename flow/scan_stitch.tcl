@@ -104,6 +104,30 @@ proc u_chain {units} {
   return [concat [serpentine [lrange $units 0 $half-1] 1] [serpentine [lrange $units $half end] 0]]
 }
 
+# Flops on one clock net, the clock pin or one clock gate's output, are kept together in the order of the U, and the
+# nets follow each other by the mean position of their flops. Clock gates add up to 300 ps of skew between nets, and
+# each shift path between two nets would need hold buffers.
+proc by_clock_net {order} {
+  set positions {}
+  set members {}
+  set position 0
+  foreach inst $order {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend positions $net $position
+    dict lappend members $net $inst
+    incr position
+  }
+  set nets [lmap net [dict keys $positions] {
+    set indices [dict get $positions $net]
+    list [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}] $net
+  }]
+  set grouped {}
+  foreach entry [lsort -real -index 0 $nets] {
+    lappend grouped {*}[dict get $members [lindex $entry 1]]
+  }
+  return $grouped
+}
+
 proc units_of {insts} {
   global followers followed
   set units {}
@@ -146,12 +170,12 @@ foreach entry $units {
   lappend group $unit
   incr length [llength $unit]
   if {$length >= round(double($total) * ($index + 1) / $core_chains)} {
-    dict set chains [lindex $core_ports $index 0] [u_chain $group]
+    dict set chains [lindex $core_ports $index 0] [by_clock_net [u_chain $group]]
     set group {}
     incr index
   }
 }
-dict set chains $core_chains [u_chain [units_of [dict get $flops pclk]]]
+dict set chains $core_chains [by_clock_net [u_chain [units_of [dict get $flops pclk]]]]
 
 # STITCHING
 # The tie cell that held the scan outputs low is left to its other loads.

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+read_db $build/route.odb
+restrict_cells
+
+# FILL
+# Every row gap gets a decap or a filler, so the wells and rails run unbroken.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# FINAL VIEWS
+# The database, DEF and netlist are written before any extraction, which would drop the router's patches.
+file mkdir $build/final
+write_db $build/final/tsu.odb
+write_def $build/final/tsu.def
+write_verilog $build/final/tsu.v
+write_verilog -include_pwr_gnd -remove_cells {DECAP* FILLER* TAPCELL*} $build/final/tsu_pg.v
+
+# CHECKS
+# Routed timing from extracted parasitics at both corners, and the supply grid.
+set ::clock_tree_built 1
+read_sdc constraints/tsu.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/report.tcl
+report_stage final
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/reports/grid_final_$net.rpt
+}

@@ -1,0 +1,38 @@
+source flow/setup.tcl
+read_db $build/cts.odb
+restrict_cells
+set ::clock_tree_built 1
+read_sdc constraints/tsu.sdc
+set_propagated_clock [all_clocks]
+source flow/report.tcl
+
+# LAYERS
+# Signals use M2 to M7 and the clock M4 to M7; a quarter of each layer's tracks is held back for the detailed router.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage routed_global_before_repair
+
+# REPAIR ON ROUTED PARASITICS
+# Slew and capacitance first, with the scan nets buffered as at placement, then setup and hold; the moved cells'
+# nets are routed again.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc constraints/tsu.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage routed_global
+write_db $build/grt.odb
