@@ -103,10 +103,10 @@ $(BUILD)/final/tsu.gds: $(BUILD)/final/tsu.odb
 	  --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final --lef-files $(BUILD)/final/klayout_tech.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsu -rd in_def=$(BUILD)/final/tsu.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file="" -rd out_file=$(BUILD)/final/tsu_partial.gds \
 	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(LOGS)/gds.log
-	mv $@.part $@
+	mv $(BUILD)/final/tsu_partial.gds $@
 
 # OWN CHECKS
 # Insertion delay at SS to every clock pin, SRAMs and clock gates included, against the 350 ps cap.
@@ -226,6 +226,10 @@ test:
 	bash scripts/test.sh
 
 # PICTURE
-picture: $(BUILD)/placed.odb
-	PICTURE_ODB=$(BUILD)/placed.odb PICTURE_BOXES=$(BUILD)/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/boxes.txt -rd png=runs/placed.png
+# Flops by unit over the final layout, or over the database named by PICTURE_DB.
+PICTURE_DB  ?= $(BUILD)/final/tsu.odb
+PICTURE_PNG ?= runs/layout.png
+
+picture: $(PICTURE_DB)
+	PICTURE_ODB=$(PICTURE_DB) PICTURE_BOXES=$(BUILD)/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/boxes.txt -rd png=$(PICTURE_PNG)

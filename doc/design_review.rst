@@ -47,7 +47,8 @@ testbench run or flow run that covers the case.
      - Two gates in series put a lane 3 flop at about 415 ps in RVT and 322 ps in LVT.
      - high
      - One gate per register, LVT tree cells and gates of x4 or more, and a stage-by-stage budget.
-     - run r03 (156 register gates moved off the lane gates); run r07 (``make insertion-delay``: 496 ps, still open)
+     - run r03 (156 register gates moved off the lane gates); runs r07 and r09 (``make insertion-delay``: 496 ps, then
+       353.9 ps with the placed trunk; still open)
    * - DR-7
      - A 300-entry tile of equal depths with the resident run on way 0 emitted entries 256 to 299 first.
      - high

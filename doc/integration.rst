@@ -103,24 +103,35 @@ analysis assumes, the block's figure must be rerun.
 Hand-off views
 ==============
 
+``make views`` writes every view into ``build/tsu/views/`` from the final database, each Liberty and SPEF corner in an
+OpenROAD session of its own.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 22 60
 
    * - View
+     - Target
      - Notes
    * - GDS
-     - routed and filled block
+     - ``make views-gds``
+     - routed and filled block, streamed with the platform's layer map; the SRAMs are empty cells
    * - LEF
-     - abstract with pins by edge and the M9 supply straps
+     - ``make views-lef``
+     - abstract with its pins by edge and the M9 supply straps; M2 to M9 are blocked over the whole block
    * - Liberty
-     - SS, TT and FF, each written in a session with only that corner loaded, from an SDC without a driving cell on the
-       clock port, which would otherwise be counted into every arc
+     - ``make views-liberty``
+     - SS, TT and FF, each with only that corner loaded and without the driving cell on the inputs, which would otherwise
+       be counted into every arc. The model carries no OCV derate and no SRAM derate, so the chip applies its own.
    * - netlist
-     - with scan flops and clock gates, and the chain order
+     - ``make views-netlist``
+     - with scan flops and clock gates; taps, fill and decap cells left out. ``build/tsu/scan_chains.txt`` gives the
+       chain order.
    * - SPEF
-     - one for each corner
+     - ``make views-spef``
+     - one for each corner. The kit has one set of extraction rules, so the three files are the same.
    * - SDC
-     - ``func`` and ``shift``
+     - ``make views-sdc``
+     - ``func`` on the built tree, as the timer holds it with the slow corner's parasitics
 
 The SRAM views are typical only. Every timing or power figure that rests on them is an estimate.

@@ -504,7 +504,22 @@ core width W          241.1 um    280.7 um
 core height H         172.2 um    200.6 um
 ====================  ==========  ==========================
 
-The floorplan script computes the outline from the netlist it reads, so it follows any later synthesis until RTL freeze.
+The floorplan script computes the outline from the netlist it reads, so it followed every synthesis until RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 48112a1, the last change to ``rtl/``. From there on an RTL change needs a reason from a
+report, a review finding or a failing test, and the change names it. The outline is fixed with the freeze:
+
+==========  =====================  ==========================
+Outline     Size (um)              Lower left corner (um)
+==========  =====================  ==========================
+die         282.906 x 202.770      0, 0
+core        280.746 x 200.610      1.08, 1.08
+==========  =====================  ==========================
+
+The sign-off configuration holds the die's width and height as goals, so a run on any other outline fails.
 
 Macros
 ------
@@ -612,6 +627,40 @@ at RTL freeze                                                                   
 Registers outside the lanes have no lane gate, and a register-level gate or a buffer takes that stage's place. The budget is
 compared stage by stage with the first built tree. A project script measures insertion delay and skew at SS to every clock
 pin, macros included, because the sign-off figure counts registers only and is a mean.
+
+Built tree
+----------
+
+The tree is placed by our own script before the tree builder runs, and the builder only makes the local trees below it.
+
+- A BUFx16f at the ``clk`` pin drives a hub about 35 um north of it. Trunk buffers join the taps in groups of four, and
+  each trunk buffer stands most of the way back toward its driver, so the run from the pin to a gate makes no detour.
+- Each tap drives the clock gates and free-register taps within 40 um. A free-register tap is one BUFx16f over up to 64
+  registers without a gate, and it takes the place of the gate delay on their path.
+- A gate whose registers spread over more than 150 um, as each lane gate's do, stands beside the hub and takes its
+  output before any further trunk stage. It drives one BUFx16f, which feeds four buffers, each placed in the middle of a
+  quarter of the registers, through a repeater halfway out.
+- Every other gate is moved to the middle of its registers.
+- SRAM clock pins are taken off before the builder runs. Each SRAM then gets its own BUFx16f halfway from the nearest tree
+  buffer under its clock net, fed one level above that buffer.
+
+On the latest register path at SS (lane 3, run r09, tree stage) the stages compare with the budget as follows. The lane
+gate's registers spread over up to 215 um of the column, so their distribution cannot be short, and the register-gate path
+of lane 0 (346.7 ps) spends 187 ps in the trunk for the same reason.
+
+=============  ==========  ===========
+Stage          Built (ps)  Budget (ps)
+=============  ==========  ===========
+port buffer    29.9        30
+trunk          37.3        100
+gate           35.3        50
+distribution   214.0       80
+leaf           37.3        40
+total          353.9       320
+=============  ==========  ===========
+
+The tree misses the 350 ps cap by 4 ps and the 320 ps freeze figure by 34 ps. Cloning each lane gate for each part of its
+column, or fencing the lanes into narrower regions, would shorten the distribution stage. Neither has been tried.
 
 
 Power grid

@@ -14,8 +14,7 @@ global_connect
 file mkdir $build/final
 write_db $build/final/tsu.odb
 write_def $build/final/tsu.def
-write_verilog $build/final/tsu.v
-write_verilog -include_pwr_gnd -remove_cells {DECAP* FILLER* TAPCELL*} $build/final/tsu_pg.v
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/final/tsu.v
 
 # CHECKS
 # Routed timing from extracted parasitics at both corners, and the supply grid.

@@ -12,7 +12,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set group macro
-  } elseif {[string match *TAPCELL* [$master getName]] || [string match *FILLER* [$master getName]]} {
+  } elseif {[string match *TAPCELL* [$master getName]] || [string match *FILLER* [$master getName]]
+      || [string match DECAP* [$master getName]]} {
     continue
   } elseif {![regexp {^(DFF|SDF)} [$master getName]]} {
     set group other

@@ -93,3 +93,22 @@ max = 282.91
 figure = "die_height_um"
 min = 202.76
 max = 202.78
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+  "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awlen", "axi_awsize",
+  "axi_awburst", "axi_awid[3]", "axi_wstrb"]
+reason = "a spill is one 64-beat INCR burst of 32-byte beats with every strobe set, to a 2 KB-aligned run, and AWID is a lane index below 8"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+  "axi_araddr[6]", "axi_araddr[7]", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arid[3]"]
+reason = "a refetch is one 8-beat INCR burst of 32-byte beats, so it starts on a 256-byte boundary, and ARID is a lane index below 8"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "accesses are word aligned, and the widest register, SPILL_BASE, holds 29 bits"
