@@ -201,8 +201,10 @@ scan-shift-final: $(BUILD)/final/tsu.odb
 	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD)/final/tsu.v --chains $(BUILD)/scan_chains.txt \
 	  --work $(BUILD)/scan_shift_final 2>&1 | tee $(LOGS)/scan_shift_final.log
 
+# The SPEF is the sign-off run's, so this step follows signoff-run.
 insertion-delay-final: $(BUILD)/final/tsu.odb
-	INSERTION_ODB=$(BUILD)/final/tsu.odb INSERTION_EXTRACT=1 INSERTION_LIMIT_PS=320 $(OPENROAD) scripts/insertion_delay.tcl \
+	INSERTION_ODB=$(BUILD)/final/tsu.odb INSERTION_SPEF=build/signoff/tsu/parasitics/SS.spef INSERTION_LIMIT_PS=320 \
+	  $(OPENROAD) scripts/insertion_delay.tcl \
 	  2>&1 | tee $(LOGS)/insertion_delay_final.log
 
 check-floorplan-final: $(BUILD)/final/tsu.odb

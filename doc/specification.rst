@@ -659,7 +659,8 @@ leaf           37.3        40
 total          353.9       320
 =============  ==========  ===========
 
-The tree misses the 350 ps cap by 4 ps and the 320 ps freeze figure by 34 ps. Cloning each lane gate for each part of its
+On the routed layout, with sign-off's extraction, the latest arrival is 352.9 ps (run r09), so the tree misses the 350 ps
+cap by 3 ps and the 320 ps freeze figure by 33 ps. Cloning each lane gate for each part of its
 column, or fencing the lanes into narrower regions, would shorten the distribution stage. Neither has been tried.
 
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record here. Figures come from the flow's stage reports; WNS and TNS are setup at the
-slow corner and hold at the fast one, with ideal clocks before the clock tree.
+slow corner and hold at the fast one, with ideal clocks before the clock tree. The last row is the sign-off run's, on its
+own extraction; DRC there counts router markers and deck violations beyond the stock ones.
 
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
@@ -14,6 +15,10 @@ r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a
 r05  committed flow, scan enable buffered   placed  +122.3  0.0     -18.6    n/a       n/a  15,822        52.6%
 r06  stock clock tree on r05, no repair     cts     -364.2  -3,338  -523.7   n/a       n/a  n/a           n/a
 r07  own clock-tree stage, repaired         cts     +64.9   0.0     +7.8     n/a       n/a  n/a           57.2%
+r08  scan order by clock net, r07's tree    grt     +42.4   0.0     +5.7     0         n/a  18,517        57.4%
+r09  placed trunk, tree stage               cts     +120.2  0.0     +7.6     n/a       n/a  17,721        56.0%
+r09  global route, repaired                 grt     +88.9   0.0     +8.3     0         n/a  17,802        56.1%
+r09  detailed route, sign-off run           final   +111.7  0.0     -5.5     0         0    17,802        56.1%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -25,3 +30,5 @@ Records:
 - r05-place-committed-flow.rst
 - r06-stock-clock-tree-trial.rst
 - r07-clock-tree-trial.rst
+- r08-scan-order-by-clock-net.rst
+- r09-placed-trunk-and-routing.rst

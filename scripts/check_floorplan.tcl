@@ -37,7 +37,7 @@ set macro_area 0.0
 set placed_cells 0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match DECAP* [$master getName]]} continue
   if {[$inst isPlaced]} {
     incr placed_cells
   }
@@ -214,8 +214,22 @@ verdict [expr {$top_signal <= 7}] routing_setting "$setting"
 
 # SCAN
 # Once flops are swapped, none is left without scan, and every scan enable and clock gate test enable
-# is on scan_en.
+# is on scan_en, directly or through the buffers that repair adds.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [list $scan_enable]
+set pending [list $scan_enable]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    set output [[[$load getInst] findITerm Y] getNet]
+    if {$output ne "NULL" && $output ni $enable_nets} {
+      lappend enable_nets $output
+      lappend pending $output
+    }
+  }
+}
 set plain 0
 set scan 0
 set loose {}
@@ -228,7 +242,7 @@ foreach inst $cells {
     if {[string match SDFH* $master]} {
       incr scan
     }
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $enable_nets} {
       lappend loose [$inst getName]
     }
   }

@@ -6,10 +6,12 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# A routed database is extracted; before routing, wires are estimated from the placement.
-if {[info exists ::env(INSERTION_EXTRACT)] && $::env(INSERTION_EXTRACT) eq "1"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A routed database is timed with the slow corner's SPEF of the sign-off run, whose extraction gives the vias their
+# resistance; before routing, wires are estimated from the placement.
+if {[info exists ::env(INSERTION_SPEF)] && $::env(INSERTION_SPEF) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(INSERTION_SPEF)
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,19 @@
+name,figure,value
+tsu,bench_egress_rate,1
+tsu,bench_handover_idle_cycles,0
+tsu,bench_staging_idle_cycles,0
+tsu,bench_steady_end_ns,15995.6
+tsu,bench_steady_start_ns,4475.62
+tsu,cell_area_um2,17802.4
+tsu,core_area_um2,56320.5
+tsu,die_area_um2,57364.8
+tsu,excepted_endpoints,764
+tsu,exceptions,9
+tsu,hold_slack_ns,-0.00545
+tsu,max_delays_ns,1.25
+tsu,period_ns,1.25
+tsu,power_mw,84.8899
+tsu,setup_slack_ns,0.111745
+tsu,synth_cells,98333
+tsu,timed_endpoints,105348
+tsu,wire_length_um,840300

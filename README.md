@@ -6,35 +6,52 @@ tiles to the fragment front end in arrival order. Tiles of more than 256 entries
 256-bit AXI4 master and merge them back. The block is one flat level, `tsu`, on ASAP7 at 800 MHz, with 17 SRAM macros and
 an APB register port on its own 100 MHz clock.
 
-![Placement of tsu, run r05](runs/r05-placed.png)
+![Final layout of tsu, run r09](runs/r09-routed.png)
 
-Placement of run r05: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink, AXI master cyan,
-registers olive (flops by unit; other cells grey, macros hatched).
+Final layout of run r09, flops by unit: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink,
+AXI master cyan, registers olive (other cells grey, macros hatched).
 
-**The design is not signed off.** The block is placed on its designed floorplan with 16 scan chains stitched. A first
-clock-tree stage exists but misses the insertion cap. Routing, GDS, the whole sign-off run, RTL freeze and the kit-update
-ECO are still to come.
+**The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
+16 scan chains, its clock tree is built from the `clk` pin, and it is routed with no marker and streamed to GDS. The whole
+sign-off run of r09 ends in `SIGNOFF FAIL`: 22 checks pass, and rtl, ir, slack, clocks, electrical and sdc fail. Each
+failing item is listed in `signoff/pending` with its figure, and the table below gives the main ones. The kit-update ECO
+is still to come.
+
+## RTL freeze
+
+The RTL is frozen at commit 48112a1, the last change to `rtl/`. A later RTL change needs a reason from a report, a review
+finding or a failing test. The outline is fixed with it: the die is 282.906 x 202.770 um and the core 280.746 x 200.610 um,
+1.08 um in from each die edge. The sign-off configuration holds the die's width and height as goals.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | `signoff --only bench` (test=workload) |
-| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +122.3 ps, TNS 0, ideal clocks with 320 ps insertion; merge recurrence +458.7 ps | r05, placed |
-| Hold | 8 ps uncertainty, at FF | +7.8 ps after the first clock tree and repair (trial on a copy of r05) | r07 |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | **496 ps, missed** (open in signoff/pending) | r07, `scripts/insertion_delay.tcl` |
-| SLVT share | <= 25% of cells | 0% (LVT only) | r04 and r05, `scripts/slvt_share.py` |
-| Cells banned by the kit update | 0 at every stage | 0 | r03 and r04, `scripts/banned_cells.py` |
-| Outline | rectangle 1.4:1 at 52% | 280.7 x 200.6 um core, 1.399, 52.0% | r05 floorplan |
-| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r05 floorplan |
-| Signal layers | M1 to M7, M8 and M9 power only | grid to M9 built; not routed yet | r05 |
-| Static IR drop | <= 3% per rail | not run | |
+| Sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 22 checks passed, 6 failed (open in signoff/pending) | r09, `signoff run signoff/tsu.toml` |
+| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r09 sign-off (test=workload) |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +111.7 ps at SS in func, extracted | r09 sign-off |
+| Hold | 8 ps uncertainty, at FF | **-5.45 ps on 8 of 52,140 endpoints, missed** | r09 sign-off |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | **352.9 ps, missed**; SRAMs 346.9 ps, mean arrival 276.2 ps | r09, `scripts/insertion_delay.tcl` on the sign-off SPEF |
+| Skew at the port registers | within 5% of the period of the mean | 51.3 ps at SS (limit 62.5 ps) | r09 sign-off |
+| Clock slew | <= 60 ps at TT | **77.7 ps on 32 of 24,994 clock pins, missed** | r09 sign-off |
+| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | **10 pins over 320 ps; 20 ports without a buffer, missed** | r09 sign-off |
+| Static IR drop | <= 3% per rail | **6.54% on VDD, 5.77% on VSS, missed** | r09 sign-off |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers, 0 DRC violations beyond the stock ones, LVS clean | r09 sign-off |
+| Power | reported | 84.89 mW at SS on the workload, 62.62 mW of it in the SRAMs | r09 sign-off |
+| SLVT share | <= 25% of cells | 0% (LVT only) | r09, `scripts/slvt_share.py` |
+| Cells banned by the kit update | 0 at every stage | 0 | r09, `scripts/banned_cells.py` |
+| Outline | rectangle 1.4:1 at 52% | 280.746 x 200.610 um core, 1.3995, 52.0%; fixed at RTL freeze | r05 floorplan, r09 goals |
+| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r09, `scripts/check_floorplan.tcl` |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 840,300 um of wire | r09 sign-off |
+| Netlist against RTL | proved equal | **rtl fails on register names after synthesis's memory passes**; equiv with the synthesized netlist passes | r09 sign-off |
+| Scan | 16 chains, shifted through | 16 chains pass on the final netlist, 1,660 or 1,661 flops on `clk`, 82 on `pclk` | r09, `tests/scan_shift` |
+| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples | `make xprop` |
 | Size | about 50,000 cells planned | 90,443 logic cells at four lanes; planned size corrected in the specification | r03 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r09 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r09 sign-off |
 
-Figures of the physical runs are in [runs/](runs/README.rst). Sign-off figures will go to `runs/signoff.csv` once a whole
-run gives meaningful ones.
+Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r09 in
+`runs/signoff.csv`.
 
 ## Known weaknesses
 
@@ -49,7 +66,15 @@ run gives meaningful ones.
 - The bench does not write a spill base while its lane holds a tile, does not test a counter read in the cycle it
   increments, and does not wrap a counter. Spill and refetch throughput on large tiles is not measured.
 - The metastability that the second `pclk` stage guards against cannot show in RTL simulation.
-- Egress flops sit in the middle of the die, not in the east strip that the plan gives them (runs r04 and r05).
+- Egress flops sit in the middle of the die, not in the east strip that the plan gives them (runs r04, r05 and r09).
+- The flow's own final report extracts without via resistance and reads setup and hold far from sign-off's (setup
+  +261.7 ps, hold -42.1 ps on r09, where sign-off reads +111.7 and -5.45 ps). Its figures are not used.
+- The insertion figure from placement estimates (353.9 ps) and the one from the routed layout with sign-off's extraction
+  (352.9 ps) agree, but an extraction of the same layout without via resistance read 237.0 ps.
+- Detailed routing takes 2 hours 22 minutes at a peak of 37.9 GB, so two runs cannot share the machine.
+- In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
+  with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
+  Only the RTL run is judged.
 
 ## Layout of the repository
 
@@ -57,8 +82,11 @@ run gives meaningful ones.
 - `tb/`: the self-checking testbench (`tsu_tb.sv`, the AXI slave model) and the macro simulation models in `tb/macros/`.
 - `model/`: the Python reference model, its tests, and the generator of the cases in `tests/cases/`.
 - `constraints/tsu.sdc`: constraints for the modes `func` and `shift`, by clock and interface.
-- `flow/`: synthesis (ORFS with our own Yosys script), floorplan, power grid, scan swap and placement stages.
-- `scripts/`: own checks (floorplan and scan, SLVT share, cells the kit update bans), the layout picture, and the CI steps.
+- `flow/`: synthesis (ORFS with our own Yosys script), floorplan, power grid, scan swap, placement, clock tree, global
+  and detailed routing, the final stage, and the hand-off views.
+- `scripts/`: own checks (floorplan and pins, SLVT share, cells the kit update bans, insertion delay and skew), the IR
+  feed points, the layout picture, and the CI steps.
+- `tests/`: the model's cases, the scan shift simulation and the four-state reset check, each with its bad input.
 - `signoff/`: the sign-off configuration `tsu.toml` and the locked limits.
 - `doc/`: specification, interface, integration notes and the design review table.
 - `runs/`: the table of runs, a record of each deciding run, and pictures.
@@ -71,12 +99,16 @@ counts as signed off.
 
 ## Use
 
-    make test          # the CI steps: model tests, signoff lock/design/bench/mutants/coverage,
-                       # the flow through global placement, and signoff --early on the placed database
+    make test          # the CI steps: model tests, signoff lock/design/bench/mutants/coverage, the four-state
+                       # reset check, the flow through global placement, the own checks on bad inputs,
+                       # and signoff --early on the placed database
     make place         # synthesis, floorplan, power grid, global and detailed placement into build/tsu/
-    make cts           # the clock-tree stage on the placed database
-    make scan-shift    # a pattern through every scan chain of the placed netlist
-    make insertion-delay
-    make picture       # runs/placed.png from the placed database
+    make cts           # the clock tree, then setup and hold repair
+    make global-route  # global route and repair on its parasitics
+    make gds           # detailed route, fill, the final database and the GDS in build/tsu/final/
+    make signoff       # everything above, the whole sign-off run and the own checks on the final layout
+    make views         # the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC)
+    make xprop         # the four-state reset check alone
+    make picture       # the layout picture, from the final database or from PICTURE_DB
 
 The test command is `make test`. build/ holds every generated file and is never committed.
