@@ -67,5 +67,12 @@ Setup slack at SS is +111.7 ps in func. The mean clock arrival on ``clk`` at SS 
 within 51.3 ps of it (limit 62.5 ps). The drop is a broad bowl over the middle rows, from 0.621 V near the top and bottom
 edges to 0.589 V at the lane 1 run directory, so the grid between the feed points, not one macro's connection, is short.
 
+With those rows in place, a second run (``signoff run signoff/tsu.toml -j 12``, 35 minutes beside a CI trial) reads::
+
+  SIGNOFF OPEN tsu (not signed off): 23 passed; open: rtl, ir, slack, clocks, electrical, sdc;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed there, on the figures that the first run wrote.
+
 The flow's own final report extracts the layout without via resistance, which sign-off gives, and read setup +261.7 ps
 and hold -42.1 ps. Its figures are not used. ``scripts/insertion_delay.tcl`` now reads the sign-off run's slow-corner SPEF.

@@ -14,7 +14,8 @@ AXI master cyan, registers olive (other cells grey, macros hatched).
 **The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
 16 scan chains, its clock tree is built from the `clk` pin, and it is routed with no marker and streamed to GDS. The whole
 sign-off run of r09 ends in `SIGNOFF FAIL`: 22 checks pass, and rtl, ir, slack, clocks, electrical and sdc fail. Each
-failing item is listed in `signoff/pending` with its figure, and the table below gives the main ones. The kit-update ECO
+failing item is listed in `signoff/pending` with its figure, and the table below gives the main ones. A second run with
+that list reads `SIGNOFF OPEN`, with 23 checks passed, the record of `runs/signoff.csv` among them. The kit-update ECO
 is still to come.
 
 ## RTL freeze
