@@ -147,17 +147,22 @@ scan-shift: $(BUILD)/placed.odb
 # HAND-OFF VIEWS
 # Each Liberty and SPEF corner is written in a session of its own, and the Liberty and SDC views read the SPEF of
 # their corner back. Sessions run one at a time, since each takes NUM_CORES threads.
-$(eval $(call stamp,views,flow/views.tcl flow/views_setup.tcl constraints/tsu.sdc))
-VIEWS        = $(BUILD)/views
-FINAL_ODB    = $(BUILD)/final/tsu.odb
+# The ECO's views come from the same rules, with VIEWS, FINAL_ODB, VIEW_RULES and VIEW_LOGS set for its database.
+$(eval $(call stamp,views,flow/views.tcl flow/views_setup.tcl flow/via_resistance.tcl constraints/tsu.sdc))
+VIEWS        ?= $(BUILD)/views
+FINAL_ODB    ?= $(BUILD)/final/tsu.odb
+VIEW_RULES   ?=
+VIEW_LOGS    ?= $(LOGS)
 VIEW_CORNERS = slow typical fast
+VIEW_MODES   = func shift
 VIEW_SPEFS   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tsu_$(corner).spef)
 VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tsu_$(corner).lib)
+VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(VIEWS)/tsu_$(mode).sdc)
 
 define view_session
-	mkdir -p $(LOGS)
-	VIEW=$(1) VIEW_CORNER=$(2) VIEW_ODB=$(FINAL_ODB) VIEW_OUT=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 \
-	  | tee $(LOGS)/views_$(1)$(if $(2),_$(2)).log || { rm -f $@; exit 1; }
+	mkdir -p $(VIEW_LOGS)
+	VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_ODB=$(FINAL_ODB) VIEW_OUT=$(VIEWS) VIEW_RULES=$(VIEW_RULES) \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log || { rm -f $@; exit 1; }
 endef
 
 .PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc
@@ -168,7 +173,7 @@ views-lef: $(VIEWS)/tsu.lef
 views-liberty: $(VIEW_LIBS)
 views-netlist: $(VIEWS)/tsu.v
 views-spef: $(VIEW_SPEFS)
-views-sdc: $(VIEWS)/tsu.sdc
+views-sdc: $(VIEW_SDCS)
 
 $(VIEWS)/tsu.lef: $(FINAL_ODB) $(STAMPS)/views.sha
 	$(call view_session,lef)
@@ -182,8 +187,8 @@ $(VIEW_SPEFS): $(VIEWS)/tsu_%.spef: $(FINAL_ODB) $(STAMPS)/views.sha
 $(VIEW_LIBS): $(VIEWS)/tsu_%.lib: $(VIEWS)/tsu_%.spef
 	$(call view_session,liberty,$*)
 
-$(VIEWS)/tsu.sdc: $(VIEWS)/tsu_slow.spef
-	$(call view_session,sdc,slow)
+$(VIEW_SDCS): $(VIEWS)/tsu_%.sdc: $(VIEWS)/tsu_slow.spef
+	$(call view_session,sdc,slow,$*)
 
 # Each view is checked once: the LEF against the database's pins, each Liberty against the block's own timing at its
 # corner, and the netlist against the final database.

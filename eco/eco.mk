@@ -37,10 +37,25 @@ $(ECO_BUILD)/final/tsu.gds: $(ECO_BUILD)/final/tsu.odb
 	  2>&1 | tee $(ECO_LOGS)/gds.log
 	mv $(ECO_BUILD)/final/tsu_partial.gds $@
 
+# HAND-OFF VIEWS
+# The frozen block's view rules, on the ECO's database and with the updated kit's extraction rules, each view then
+# checked once as the frozen block's are.
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_VIEW_SETTINGS = VIEWS=$(ECO_VIEWS) FINAL_ODB=$(ECO_BUILD)/final/tsu.odb VIEW_RULES=$(KIT)/rcx_patterns.rules \
+  VIEW_LOGS=$(ECO_LOGS)
+
+.PHONY: eco-views eco-views-check
+eco-views: $(ECO_BUILD)/final/tsu.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views-lef views-liberty views-netlist views-spef \
+	  views-sdc $(ECO_VIEW_SETTINGS)
+
+eco-views-check: $(ECO_BUILD)/final/tsu.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views-check $(ECO_VIEW_SETTINGS)
+
 # SIGN-OFF
 # The sign-off run of the ECO, then the project's own checks on it. Every step runs even after one fails; the target
 # fails if any did.
-ECO_CHECKS = eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells
+ECO_CHECKS = eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells eco-views eco-views-check
 
 eco-signoff: $(ECO_BUILD)/final/tsu.gds
 	failed=""; \

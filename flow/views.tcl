@@ -2,6 +2,15 @@ set view $::env(VIEW)
 if {$view ni {lef liberty netlist spef sdc}} {
   error "flow/views.tcl: unknown view $view (lef, liberty, netlist, spef or sdc)"
 }
+# The Liberty view is in functional mode; the SDC view is written for the mode that VIEW_MODE names.
+set mode func
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift} || ($view eq "liberty" && $mode ne "func")} {
+  puts "VIEWS: no $view view in mode $mode"
+  exit 1
+}
 source flow/views_setup.tcl
 
 set out $::env(VIEW_OUT)
@@ -42,9 +51,14 @@ if {$view eq "netlist"} {
 }
 
 # PARASITICS
-# A routed database is extracted with the platform's rules. Before routing, wires are estimated from placement as in
-# the clock-tree stage, clock wires on M5. The other timing views read this corner's SPEF back.
+# A routed database is extracted with the platform's rules, or with the rules that VIEW_RULES names (the updated kit's
+# for the ECO), and the kit's via resistance. Before routing, wires are estimated from placement as in the clock-tree
+# stage, clock wires on M5. The other timing views read this corner's SPEF back.
 set spef $out/${design}_$corner.spef
+set rules $platform/rcx_patterns.rules
+if {[info exists ::env(VIEW_RULES)] && $::env(VIEW_RULES) ne ""} {
+  set rules $::env(VIEW_RULES)
+}
 if {$view eq "spef"} {
   set routed 0
   set unrouted 0
@@ -62,9 +76,14 @@ if {$view eq "spef"} {
     exit 1
   }
   if {$routed} {
-    puts "PARASITICS extracted from the routing of $routed nets at $corner"
+    if {![file isfile $rules]} {
+      puts "VIEWS: no extraction rules $rules"
+      exit 1
+    }
+    puts "PARASITICS extracted from the routing of $routed nets at $corner with $rules"
+    source flow/via_resistance.tcl
     define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
   } else {
     puts "PARASITICS estimated from placement at $corner (the database has no routing), so every view is an estimate"
@@ -84,11 +103,11 @@ if {$view in {liberty sdc}} {
 }
 
 # CONSTRAINTS
-# Functional mode on the built tree. The timing model would count the port driver into every input arc and the 5 fF
+# On the built tree. The timing model would count the port driver into every input arc and the 5 fF
 # port load into every output arc, so for the Liberty view set_driving_cell and set_load are made no-ops while the
 # constraints are read; the chip adds its own. The SDC view keeps the driver and load that sign-off times with.
 if {$view in {liberty sdc}} {
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   if {$view eq "liberty"} {
     foreach command {set_driving_cell set_load} {
@@ -127,8 +146,8 @@ if {$view eq "liberty"} {
 
 # SDC
 if {$view eq "sdc"} {
-  write_sdc -no_timestamp $out/$design.sdc
-  lappend outputs $out/$design.sdc
+  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  lappend outputs $out/${design}_$mode.sdc
 }
 
 # OUTPUTS

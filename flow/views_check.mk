@@ -5,9 +5,9 @@
 VIEW_CHECKS = views-check-lef views-check-netlist $(foreach corner,$(VIEW_CORNERS),views-check-liberty-$(corner))
 
 define check_session
-	mkdir -p $(LOGS)
+	mkdir -p $(VIEW_LOGS)
 	CHECK_VIEW=$(1) CHECK_FILE=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(4) CHECK_ODB=$(FINAL_ODB) \
-	  $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/views_check_$(1)$(if $(3),_$(3)).log
+	  $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEW_LOGS)/views_check_$(1)$(if $(3),_$(3)).log
 endef
 
 .PHONY: views-check $(VIEW_CHECKS)
