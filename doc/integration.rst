@@ -118,7 +118,9 @@ Hand-off views
 
 ``make views`` writes every view into ``build/tsu/views/`` from the final database, each Liberty and SPEF corner in an
 OpenROAD session of its own. ``make views-check`` then holds the LEF to the database's pins, each Liberty
-to the block's own timing at its corner within 1 ps, and the netlist to the final database.
+to the block's own timing at its corner within 1 ps, and the netlist to the final database. ``make eco-views`` and
+``make eco-views-check`` do the same for the ECO database into ``build/tsu_eco/views/``, its SPEF extracted with the
+updated kit's rules and its GDS from ``make eco-gds``.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +146,11 @@ to the block's own timing at its corner within 1 ps, and the netlist to the fina
        chain order.
    * - SPEF
      - ``make views-spef``
-     - one for each corner. The kit has one set of extraction rules, so the three files are the same.
+     - one for each corner, extracted with the kit's rules and its resistance per via cut, as sign-off extracts. The
+       kit has one set of extraction rules, so the three files are the same.
    * - SDC
      - ``make views-sdc``
-     - ``func`` on the built tree, as the timer holds it with the slow corner's parasitics
+     - ``tsu_func.sdc`` and ``tsu_shift.sdc``, each mode on the built tree, as the timer holds it with the slow
+       corner's parasitics
 
 The SRAM views are typical only. Every timing or power figure that rests on them is an estimate.

@@ -18,7 +18,7 @@ $(eval $(call stamp,eco,eco/eco.tcl eco/extract.tcl eco/start_parasitics.tcl flo
 eco: $(ECO_BUILD)/final/tsu.odb
 eco-gds: $(ECO_BUILD)/final/tsu.gds
 
-# The detailed router routes the whole block again, so the ECO takes the routing stages' threads.
+# The detailed router checks pin access and every routed region again, so the ECO takes the routing stages' threads.
 $(ECO_BUILD)/final/tsu.odb: $(ECO_START) $(KIT_FILES) $(STAMPS)/eco.sha
 	mkdir -p $(ECO_LOGS)
 	ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(ECO_BUILD) ECO_KIT=$(KIT) ECO_SDC=$(ECO_SDC) \

@@ -132,17 +132,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# WIRES
-# The detailed router routes every net again on a routed database: on a routed trial design it changed the wires of
-# 426 of 436 nets with no net changed. The resizer stops (RSZ-0074) where it reads a routed net as a tree that misses
-# a pin, so every signal net loses its wires before repair. Clock nets, which repair does not touch, keep theirs.
-set unwired 0
+# WIRES HELD ASIDE
+# The resizer stops (RSZ-0074) where it reads a routed net as a global route that misses a pin, so every signal net's
+# wires are detached while the netlist changes, and given back afterwards to each net whose pins stayed as they were.
+set held [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr unwired
+  set wire [$net getWire]
+  $wire detach
+  dict set held [$net getName] $wire
 }
-puts "ECO signal nets unwired for routing: $unwired"
+puts "ECO signal nets with their wires held aside: [dict size $held]"
+
+# NETS BEFORE REPAIR
+# Each frozen cell's nets, so that the nets of a cell that repair removes are routed again too.
+set cell_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![standard_cell $inst]} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set cell_nets [$inst getName] $nets
+}
 
 global_route -start_incremental
 
@@ -286,6 +301,36 @@ close $stream
 puts "ECO frozen cells moved [llength $moved], removed [llength $removed]"
 
 # ROUTING
+# Nets that gained, lost or moved a pin lose their wires and are routed again: those of added, resized and swapped
+# cells, and those that removed cells were on. Every other net keeps its frozen wires.
+set rerouted [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach name $removed {
+  foreach net_name [dict get $cell_nets $name] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set rerouted $net_name $net
+    }
+  }
+}
+set restored 0
+dict for {name wire} $held {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $rerouted $name] || [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
+    incr restored
+  }
+}
+puts [format "ECO nets routed again: %d; nets with their frozen wires: %d" [dict size $rerouted] $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1

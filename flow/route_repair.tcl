@@ -29,9 +29,29 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
 set masters [dict create]
+set cell_nets [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set cell_nets [$inst getName] $nets
 }
+
+# The resizer stops (RSZ-0074) where it reads a routed net as a global route that misses a pin, so every signal net's
+# wires are detached while the netlist changes, and given back afterwards to each net whose pins stayed as they were.
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  $wire detach
+  dict set held [$net getName] $wire
+}
+puts "repair: [dict size $held] signal nets with their wires held aside"
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
@@ -56,21 +76,37 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Nets of added, resized and removed cells are routed again; every other net gets its wires back.
 set rerouted [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
+      dict set rerouted [$net getName] 1
     }
   }
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set removed 0
+dict for {name nets} $cell_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach net_name $nets {
+      dict set rerouted $net_name 1
+    }
   }
 }
-puts [format "repair: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $rerouted]]
+set restored 0
+dict for {name wire} $held {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $rerouted $name] || [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
+    incr restored
+  }
+}
+puts [format "repair: %d cells added or resized, %d removed, %d nets routed again, %d keep their wires" \
+  [llength $changed] $removed [dict size $rerouted] $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
 
 detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
