@@ -201,18 +201,20 @@ xprop:
 	$(PYTHON) tests/xprop/xprop.py --work $(BUILD)/xprop 2>&1 | tee $(LOGS)/xprop.log
 
 # SIGN-OFF
-# The whole sign-off run on the final database and GDS, then the project's own checks on the same build. Every step
-# runs even after one fails; the target fails if any did.
+# The whole sign-off run on the final database and GDS, the project's own checks on the same build and the frozen
+# block's views; then the kit-update ECO on that database with its own sign-off run, checks and views. Every step runs
+# even after one fails; the target fails if any did.
 OWN_CHECKS = xprop scan-shift-final scan-shift-sees-bad insertion-delay-final check-floorplan-final check-cells-final views-check
+SIGNOFF_STEPS = signoff-run $(OWN_CHECKS) views eco-signoff
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 signoff: $(BUILD)/final/tsu.gds
 	failed=""; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
-	echo "sign-off steps passed: signoff-run $(OWN_CHECKS)"
+	echo "sign-off steps passed: $(SIGNOFF_STEPS)"
 
 signoff-run: $(BUILD)/final/tsu.gds
 	signoff run signoff/tsu.toml -j 8 2>&1 | tee $(LOGS)/signoff.log

@@ -65,8 +65,10 @@ eco-signoff: $(ECO_BUILD)/final/tsu.gds
 	if [ -n "$$failed" ]; then echo "ECO sign-off steps failed:$$failed"; exit 1; fi; \
 	echo "ECO sign-off steps passed: $(ECO_CHECKS)"
 
+# The [frozen] exception of the configuration is the ECO run's own list of the start cells that it moved or removed.
 eco-signoff-run: $(ECO_BUILD)/final/tsu.gds
 	mkdir -p $(ECO_LOGS)
+	$(PYTHON) eco/frozen_except.py $(ECO_BUILD)/final/frozen_except.toml signoff/tsu_eco.toml
 	signoff run signoff/tsu_eco.toml -j 8 2>&1 | tee $(ECO_LOGS)/signoff.log
 
 # The share is the sign-off run's [frozen] figures over the placed standard cells of the frozen DEF, so this step and

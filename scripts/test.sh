@@ -138,6 +138,8 @@ start kit-sees-no-banned fails_with "no 0.33x-drive cell found in 4 LEF macros a
   python3 eco/kit_update.py build/kit_cases --cell-lef tests/cases/kit_no_banned.lef --liberty tests/cases/kit_no_banned.lib
 start changed-cells-sees-over fails_with "changed_cells FAIL: 12.00% over 8%" python3 scripts/changed_cells.py \
   tests/cases/changed_cells_over_budget.json --frozen-report tests/cases/changed_cells_frozen.json
+start frozen-except-sees-no-reason fails_with "gives no reason" \
+  python3 eco/frozen_except.py tests/cases/frozen_except_no_reason.toml build/frozen_except_case.toml
 start changed-cells-sees-missing-figure fails_with "has no figure cells_resized" python3 scripts/changed_cells.py \
   tests/cases/changed_cells_missing_figure.json --frozen-report tests/cases/changed_cells_frozen.json
 

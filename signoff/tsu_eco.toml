@@ -10,8 +10,8 @@ gds = "build/tsu_eco/final/tsu.gds"
 
 # FROZEN DESIGN
 # Only sizes and buffers may change, and the clock tree stays as built. Added cells are not start cells, but resized
-# cells that legalization moves and buffers that repair removes count against placement: eco/eco.tcl lists them in
-# build/tsu_eco/final/frozen_except.toml, whose except and reason lines go here after each ECO run.
+# cells that legalization moves and buffers that repair removes count against placement: eco/eco.tcl lists them, and
+# make eco-signoff-run writes that list below before the sign-off run.
 [frozen]
 start = "build/tsu/final/tsu.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement", "ports", "clock_tree"]
