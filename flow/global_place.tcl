@@ -27,7 +27,10 @@ global_connect
 set density 0.65
 global_placement -skip_io -density $density
 source flow/pins.tcl
-global_placement -timing_driven -routability_driven -density $density
+# The routability target is 1.02 and not the placer's 1.01: in run r11, six routability passes took the weighted
+# congestion only from 1.0190 to 1.0167, and global route then had no overflow. With 1.02 the placer stops after the
+# first pass.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 1.02 -density $density
 estimate_parasitics -placement
 source flow/report.tcl
 report_stage global
