@@ -38,3 +38,4 @@ Records:
 - r09-placed-trunk-and-routing.rst
 - r10-clock-tree-and-grid-trials.rst
 - r11-closure-flow.rst
+- ci-time.rst: where CI's time goes

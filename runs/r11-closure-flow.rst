@@ -60,5 +60,29 @@ floorplan now says so.
 Detailed routing
 ----------------
 
-Detailed routing started at 12:02 on 8 threads. After 25 minutes its first pass was half done with 9,775 markers at
-33.8 GB. The repair stage after it, the final database, the GDS and the sign-off run have not run yet.
+The first attempt started at 12:02 on 8 threads and was ended by a machine stop after 25 minutes, half-way through its
+first pass with 9,775 markers at 33.8 GB.
+
+The second attempt restarted from the same global-route database (its input stamps unchanged) at 14:30, on 8 threads,
+through ``make signoff``:
+
+====================================  =============================  ==============================
+Step                                  r09                            r11, second attempt
+====================================  =============================  ==============================
+pin access                            14 min                         15 min
+first pass                            35 min, 44,278 markers         84 min, 44,280 markers
+first pass peak memory                37.9 GB                        41.6 GB
+second pass                           about 40 min, 5,997 markers    about 2 h, up to 44.1 GB
+====================================  =============================  ==============================
+
+The first pass ran beside a CI trial and a global-placement timing trial (up to 19 threads asked of 15 cores), but the
+router still had 7.7 cores of CPU time on average, and its second pass, run alone, was as slow. Markers after the first
+pass are mostly on M2 (11,019 end-of-line keep-out, 6,879 recheck, 4,074 shorts) and M3, as in r09. The grid is the one
+layer change that the router sees: M7 straps every 10.8 um in place of 21.6 um, with their M6 to M7 via arrays, and the
+denser M8 and M9 mesh above the routing layers. That the two first passes end at the same count suggests that the
+routing problem is r09's, and that each pass costs more work or time; no trial has yet separated the grid, the
+double-width trunk nets and the machine.
+
+The repair stage on the routed, extracted database, the final database, the GDS and the sign-off run have not run yet.
+Both the repair stage and the ECO now detach every signal net's wires while the netlist changes and give them back to
+each net whose pins did not change; on a routed trial design with 31 hold buffers 403 of 436 nets kept their wires.

@@ -1,0 +1,35 @@
+CI time
+=======
+
+CI runs ``make test`` (``scripts/test.sh``): the flow through global placement, with the function checks and the bad-input
+checks beside it, then the checks on the placed database. The aim is 20 minutes.
+
+Trial of 2026-12-23, on the flow of commit 09966ee with the routability target of 1.02 that commit c47333b then took,
+4 threads for the flow and 3 for the sign-off steps, beside a detailed route on 8 threads. All 20 steps passed.
+
+==========================================  ============
+Step                                        Time
+==========================================  ============
+synthesis                                   3 min 55 s
+floorplan                                   18 s
+power grid and its supply check             3 min 53 s
+global placement                            26 min 49 s
+flow through global placement, in all       35 min 3 s
+lock, design, bench, mutants, coverage      13 min 25 s (beside the flow)
+floorplan, cell and banned-cell checks      51 s (after the flow)
+early sign-off on the placed database       5 min 8 s (after the flow)
+wall time                                   40 min 11 s
+==========================================  ============
+
+Global placement stopped after its first routability pass (weighted congestion 1.0190 against the target of 1.02). In
+run r11 the placer's default target of 1.01 took six passes and the stage 42 minutes.
+
+A second run of the same stage, its output timed line by line, shows where the rest goes: from the scan swap to the first
+timing-driven iteration takes 5 minutes, and the electrical repair that the placer runs inside its first timing-driven
+iteration takes 19 minutes 34 seconds (625 cells resized, 3,331 buffers in 881 nets, from 878 slew, 164 capacitance and
+266 wire-length violations). The placement stage, whose repair runs on the placed and stitched design, took 4 minutes
+in all in run r11. The placer's repair starts from a netlist whose synthesis buffers were removed, so each high-fanout
+net (the scan enable has 25,220 pins) is buffered from scratch; which nets take the time has not been measured.
+
+So CI is still 20 minutes over its aim. Most of it is that one repair, and then the early sign-off run, which must
+follow the placement.

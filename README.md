@@ -21,9 +21,13 @@ r09's; nothing later is signed off.
 Run r11 carries every closure fix (names kept through synthesis, the frozen outline as fixed figures, scan-port
 constraints, port buffers after stitching, a denser grid with a bump-pad feed model, cloned lane gates with an SLVT
 trunk, and a repair stage on the routed, extracted database). It has reached global route with no overflow, setup +53.0
-ps and hold +10.0 ps, and a tree-stage insertion estimate of 326.6 ps; its detailed routing and sign-off run are still to
-come (`runs/r11-closure-flow.rst`). The kit-update script, the ECO stage and its sign-off configuration are in `eco/`
-and `signoff/tsu_eco.toml`, tested on a small routed design only.
+ps and hold +10.0 ps, and a tree-stage insertion estimate of 326.6 ps. Its detailed routing is much slower than r09's:
+the first pass took 84 minutes where r09's took 35, for the same 44,280 markers, and the second about two hours at up to
+44 GB. Its repair stage, final stage and sign-off run are still to come (`runs/r11-closure-flow.rst`).
+
+`make signoff` now runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
+ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
+design only, and no ECO figure of `tsu` exists yet.
 
 ## RTL freeze
 
@@ -101,15 +105,18 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
 - The flow's own final report of r09 extracted without via resistance and read setup and hold far from sign-off's
   (setup +261.7 ps, hold -42.1 ps, where sign-off reads +111.7 and -5.45 ps). The flow now gives every cut layer its
   resistance before extraction, but no routed run has yet compared the two.
-- CI's flow through global placement takes 31 to 35 minutes alone, most of it in routability passes that do not reach
-  their target, so CI stays over its 20-minute aim even with the other steps run beside it.
+- CI takes about 40 minutes against its 20-minute aim (`runs/ci-time.rst`). Global placement now stops after its first
+  routability pass, but 19.5 of its 26.8 minutes go to the electrical repair inside the placer's timing-driven pass,
+  and the early sign-off run on the placed database adds 5 minutes after it.
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
   opens.
 - The insertion figure from placement estimates (353.9 ps) and the one from the routed layout with sign-off's extraction
   (352.9 ps) agree, but an extraction of the same layout without via resistance read 237.0 ps.
-- Detailed routing takes 2 hours 22 minutes at a peak of 37.9 GB, so two runs cannot share the machine.
+- Detailed routing took 2 hours 22 minutes in r09 at a peak of 37.9 GB, and in r11 its first two passes alone took
+  about 3.5 hours at up to 44 GB, so two runs cannot share the machine, and a whole `make signoff` with the ECO may not
+  fit in one working day. The cause of r11's slower passes is not found (`runs/r11-closure-flow.rst`).
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
@@ -125,7 +132,9 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
 - `scripts/`: own checks (floorplan and pins, SLVT share, cells the kit update bans, insertion delay and skew), the IR
   feed points, the layout picture, and the CI steps.
 - `tests/`: the model's cases, the scan shift simulation and the four-state reset check, each with its bad input.
-- `signoff/`: the sign-off configuration `tsu.toml` and the locked limits.
+- `signoff/`: the sign-off configurations `tsu.toml` and `tsu_eco.toml`, the locked limits and the pending list.
+- `eco/`: the kit-update script, which derives the updated kit from the installed one into build/kit/, and the ECO stage
+  on the frozen routed database with its make fragment.
 - `doc/`: specification, interface, integration notes and the design review table.
 - `runs/`: the table of runs, a record of each deciding run, and pictures.
 
@@ -144,8 +153,13 @@ counts as signed off.
     make cts           # the clock tree, then setup and hold repair
     make global-route  # global route and repair on its parasitics
     make gds           # detailed route, fill, the final database and the GDS in build/tsu/final/
-    make signoff       # everything above, the whole sign-off run and the own checks on the final layout
-    make views         # the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC)
+    make signoff       # everything above, the whole sign-off run, the own checks and the views on the final layout,
+                       # then the kit-update ECO with its own sign-off run, checks and views
+    make views         # the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode)
+    make views-check   # each view checked once against the final database
+    make kit           # the updated kit in build/kit/, from the installed one
+    make eco           # the kit-update ECO on the final database, into build/tsu_eco/
+    make eco-signoff   # the ECO's GDS, sign-off run, changed-cell share, insertion delay, cell checks and views
     make xprop         # the four-state reset check alone
     make picture       # the layout picture, from the final database or from PICTURE_DB
 
