@@ -62,6 +62,11 @@ finding or a failing test. The outline is fixed with it: the die is 282.906 x 20
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r09 sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r09 sign-off |
 
+Run r09 built its layout with the flow of commit 7c03d62 and was signed off at commit 3ae3277 (SIGNOFF OPEN with the
+pending list at 42c46ae); r05's floorplan is from b27acb2 and r03's synthesis from d8944aa. The bench, mutant and
+coverage rows are r09's sign-off run, and the reset-state row is `make xprop`, which CI runs at every commit. No figure
+of r11 or later is signed off yet.
+
 Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r09 in
 `runs/signoff.csv`.
 
