@@ -200,14 +200,20 @@ xprop:
 	mkdir -p $(LOGS)
 	$(PYTHON) tests/xprop/xprop.py --work $(BUILD)/xprop 2>&1 | tee $(LOGS)/xprop.log
 
+# COUNTER WRAP
+# test=registers on the RTL, with TILES_IN, TILES_OUT and DROPPED preset near 2^32 by a patch to a copy of the bench.
+counter-wrap:
+	mkdir -p $(LOGS)
+	$(PYTHON) tests/counter_wrap/counter_wrap.py --work $(BUILD)/counter_wrap 2>&1 | tee $(LOGS)/counter_wrap.log
+
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, the project's own checks on the same build and the frozen
 # block's views; then the kit-update ECO on that database with its own sign-off run, checks and views. Every step runs
 # even after one fails; the target fails if any did.
-OWN_CHECKS = xprop scan-shift-final scan-shift-sees-bad insertion-delay-final check-floorplan-final check-cells-final views-check
+OWN_CHECKS = xprop counter-wrap scan-shift-final scan-shift-sees-bad insertion-delay-final check-floorplan-final check-cells-final views-check
 SIGNOFF_STEPS = signoff-run $(OWN_CHECKS) views eco-signoff
 
-.PHONY: signoff signoff-run $(OWN_CHECKS)
+.PHONY: signoff signoff-run counter-wrap $(OWN_CHECKS)
 signoff: $(BUILD)/final/tsu.gds
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

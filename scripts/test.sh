@@ -123,6 +123,9 @@ start banned-cells-sees-bad fails_with "banned_cells 3" python3 scripts/banned_c
 start slvt-share-sees-bad fails_with "slvt_storage DFFHQNx1_ASAP7_75t_SL" python3 scripts/slvt_share.py tests/cases/banned_cells.v
 start xprop-sees-bad fails_with "XPROP FAIL rtl with xprop_lost_reset.patch: .*unknown" \
   python3 tests/xprop/xprop.py --patch tests/cases/xprop_lost_reset.patch --work build/xprop_lost_reset
+start counter-wrap python3 tests/counter_wrap/counter_wrap.py --work build/counter_wrap
+start counter-wrap-sees-bad fails_with "COUNTER WRAP FAIL rtl with +no_preset: 8 of 8 wrap checks read a wrong value" \
+  python3 tests/counter_wrap/counter_wrap.py --no-preset --work build/counter_wrap_no_preset
 
 # KIT UPDATE AND ECO SHARE ON BAD INPUTS
 start kit make kit

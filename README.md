@@ -94,8 +94,12 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
   while the previous acknowledge is still high, and one arm of the lane's spill record gather.
 - The lane's group overrun bound of 12 cycles, on which the fixed final-pass schedule rests, was searched exhaustively for
   runs of 8, 12 and 16 entries only.
-- No counter is wrapped. The fastest count, two dropped entries a cycle, needs 2^31 cycles, about four hours of
-  simulation at the bench's speed, and the bench cannot preset a counter.
+- The counters' wrap is checked on the RTL only, by `tests/counter_wrap` (`make counter-wrap`). A patch on a copy of
+  the bench presets TILES_IN, TILES_OUT and DROPPED near 2^32 in `test=registers` by force and release on their flops,
+  and 8 APB reads check the counts at the preset and across the wrap. Without the preset all 8 fail, which CI shows.
+  The sign-off bench itself wraps no counter: counting there takes at least 2^31 cycles (two dropped entries a cycle),
+  and the bench may not reach inside `dut`, because it runs unchanged on gate-level and mutant netlists. The wrap is
+  therefore not checked on any netlist or mutant, and the patch must follow any edit of the bench.
 - The drop sweep of `test=registers` checks a counter read and a W1C clear in the cycle of a drop against each other, not
   against the execute cycle, which no port shows. It relies on a read and a write executing at the same offset from
   PSEL, since both cross the same handshake.
@@ -136,7 +140,8 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
   and detailed routing, the final stage, and the hand-off views.
 - `scripts/`: own checks (floorplan and pins, SLVT share, cells the kit update bans, insertion delay and skew), the IR
   feed points, the layout picture, and the CI steps.
-- `tests/`: the model's cases, the scan shift simulation and the four-state reset check, each with its bad input.
+- `tests/`: the model's cases, the scan shift simulation, the four-state reset check and the counter wrap check, each
+  with its bad input.
 - `signoff/`: the sign-off configurations `tsu.toml` and `tsu_eco.toml`, the locked limits and the pending list.
 - `eco/`: the kit-update script, which derives the updated kit from the installed one into build/kit/, and the ECO stage
   on the frozen routed database with its make fragment.
@@ -166,6 +171,7 @@ counts as signed off.
     make eco           # the kit-update ECO on the final database, into build/tsu_eco/
     make eco-signoff   # the ECO's GDS, sign-off run, changed-cell share, insertion delay, cell checks and views
     make xprop         # the four-state reset check alone
+    make counter-wrap  # the counters' wrap on the RTL, preset by a patch to a copy of the bench
     make picture       # the layout picture, from the final database or from PICTURE_DB
 
 The test command is `make test`. build/ holds every generated file and is never committed.
