@@ -22,8 +22,8 @@ Run r11 carries every closure fix (names kept through synthesis, the frozen outl
 constraints, port buffers after stitching, a denser grid with a bump-pad feed model, cloned lane gates with an SLVT
 trunk, and a repair stage on the routed, extracted database). It has reached global route with no overflow, setup +53.0
 ps and hold +10.0 ps, and a tree-stage insertion estimate of 326.6 ps. Its detailed routing is much slower than r09's:
-the first pass took 84 minutes where r09's took 35, for the same 44,280 markers, and the second about two hours at up to
-44 GB. Its repair stage, final stage and sign-off run are still to come (`runs/r11-closure-flow.rst`).
+the first pass took 84 minutes where r09's took 35, for the same 44,280 markers, the second 2 hours 18 minutes (6,783
+markers, r09 5,997 in about 40 minutes), and the third was still running after 80 minutes, at up to 44 GB. Its repair stage, final stage and sign-off run are still to come (`runs/r11-closure-flow.rst`).
 
 `make signoff` now runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
 ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
@@ -123,8 +123,8 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
   opens.
 - The insertion figure from placement estimates (353.9 ps) and the one from the routed layout with sign-off's extraction
   (352.9 ps) agree, but an extraction of the same layout without via resistance read 237.0 ps.
-- Detailed routing took 2 hours 22 minutes in r09 at a peak of 37.9 GB, and in r11 its first two passes alone took
-  about 3.5 hours at up to 44 GB, so two runs cannot share the machine, and a whole `make signoff` with the ECO may not
+- Detailed routing took 2 hours 22 minutes in r09 at a peak of 37.9 GB, and in r11 its first three passes alone took
+  over 5 hours at up to 44 GB, so two runs cannot share the machine, and a whole `make signoff` with the ECO may not
   fit in one working day. The cause of r11's slower passes is not found (`runs/r11-closure-flow.rst`).
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
