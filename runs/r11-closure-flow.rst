@@ -73,14 +73,16 @@ pin access                            14 min                         15 min
 first pass                            35 min, 44,278 markers         84 min, 44,280 markers
 first pass peak memory                37.9 GB                        41.6 GB
 second pass                           about 40 min, 5,997 markers    2 h 18 min, 6,783 markers
-third pass                            about 40 min, 4,132 markers    4,814 markers at 80% after 79 min
+third pass                            about 40 min, 4,132 markers    about 1 h 40 min, 5,090 markers
+fourth pass                           104 markers                    about 55 min, 985 markers
+fifth pass                            2 markers                      about 22 min, 719 markers
 peak memory, second and third passes  n/a                            44.2 GB
 ====================================  =============================  ==============================
 
 The first pass ran beside a CI trial and a global-placement timing trial (up to 19 threads asked of 15 cores), but the
 router still had 7.7 cores of CPU time on average, and its second and third passes, run alone, were slower still. The
-third pass was still running when this record was last written (20:00), and r09 needed three more short passes after
-its third. Markers after the first
+markers also fall more slowly than r09's: after five passes 719 are left where r09 had 2. The sixth pass was running at
+21:37, 7 hours after the start, so this attempt is not expected to end before the machine's stop. Markers after the first
 pass are mostly on M2 (11,019 end-of-line keep-out, 6,879 recheck, 4,074 shorts) and M3, as in r09. The grid is the one
 layer change that the router sees: M7 straps every 10.8 um in place of 21.6 um, with their M6 to M7 via arrays, and the
 denser M8 and M9 mesh above the routing layers. That the two first passes end at the same count suggests that the
