@@ -671,7 +671,7 @@ Layer        Straps
 M1, M2       standard-cell rails, 0.018 um, one pair a row
 M5           0.12 um, a pair every 5.4 um, over the whole core and the macros, joining the macros' M4 supply pins
 M6           0.288 um, a pair every 5.4 um
-M7           0.544 um, a pair every 10.8 um
+M7           0.544 um, a pair every 21.6 um
 M8, M9       1.92 um, a pair every 6 um, 1.08 um apart; power only
 ===========  ===========================================================================================
 
@@ -689,7 +689,10 @@ offset from the VDD array by 25 um in x, so the two rails alternate every 25 um 
 that joins every M9 strap of its rail under it. Over the die this gives 20 VDD and 24 VSS pads. The analysis feeds each
 strap under a pad at four points 4 um apart, 224 points on VDD and 256 on VSS. A single point per bump, as the first
 analysis assumed, pushed each bump's current along one strap before it could spread and read 6.54% on VDD (run r09).
-The grid was sized on PDNSim probes of the placement, given in run r10.
+The grid was sized on PDNSim probes of the placement, given in run r10: the M8 and M9 mesh took the drop from 2.33% to
+1.90%, and M7 straps every 10.8 um took it to 1.55%. Those denser M7 straps, with their M6 to M7 and M7 to M8 via arrays
+on the top routing layer, came with detailed routing passes two to three times as long as r09's (run r11), so M7 stays at
+21.6 um and the grid keeps the 1.90% probe's layers.
 
 
 Timing budgets

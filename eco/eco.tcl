@@ -31,8 +31,7 @@ restrict_cells
 source flow/clock_cells.tcl
 source $kit/setRC.tcl
 source $kit/dont_use.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/routing_layers.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -7,10 +7,7 @@ read_sdc constraints/tsu.sdc
 set_propagated_clock [all_clocks]
 source flow/report.tcl
 
-# LAYERS
-# Signals use M2 to M7 and the clock M4 to M7; a quarter of each layer's tracks is held back for the detailed router.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/routing_layers.tcl
 file mkdir $build/reports
 
 # GLOBAL ROUTE

@@ -2,8 +2,7 @@ source flow/setup.tcl
 read_db $build/route.odb
 restrict_cells
 source flow/clock_cells.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/routing_layers.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tsu.sdc
 set_propagated_clock [all_clocks]
