@@ -207,9 +207,9 @@ counter-wrap:
 	$(PYTHON) tests/counter_wrap/counter_wrap.py --work $(BUILD)/counter_wrap 2>&1 | tee $(LOGS)/counter_wrap.log
 
 # SIGN-OFF
-# The whole sign-off run on the final database and GDS, the project's own checks on the same build and the frozen
-# block's views; then the kit-update ECO on that database with its own sign-off run, checks and views. Every step runs
-# even after one fails; the target fails if any did.
+# The whole sign-off run on the final database and GDS, which writes its figures to runs/signoff.csv, the project's own
+# checks on the same build and the frozen block's views; then the kit-update ECO on that database with its own sign-off
+# run, checks and views. Every step runs even after one fails; the target fails if any did.
 OWN_CHECKS = xprop counter-wrap scan-shift-final scan-shift-sees-bad insertion-delay-final check-floorplan-final check-cells-final views-check
 SIGNOFF_STEPS = signoff-run $(OWN_CHECKS) views eco-signoff
 
@@ -223,7 +223,7 @@ signoff: $(BUILD)/final/tsu.gds
 	echo "sign-off steps passed: $(SIGNOFF_STEPS)"
 
 signoff-run: $(BUILD)/final/tsu.gds
-	signoff run signoff/tsu.toml -j 8 2>&1 | tee $(LOGS)/signoff.log
+	signoff run signoff/tsu.toml -j 8 --record 2>&1 | tee $(LOGS)/signoff.log
 
 scan-shift-final: $(BUILD)/final/tsu.odb
 	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD)/final/tsu.v --chains $(BUILD)/scan_chains.txt \

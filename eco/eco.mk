@@ -69,7 +69,7 @@ eco-signoff: $(ECO_BUILD)/final/tsu.gds
 eco-signoff-run: $(ECO_BUILD)/final/tsu.gds
 	mkdir -p $(ECO_LOGS)
 	$(PYTHON) eco/frozen_except.py $(ECO_BUILD)/final/frozen_except.toml signoff/tsu_eco.toml
-	signoff run signoff/tsu_eco.toml -j 8 2>&1 | tee $(ECO_LOGS)/signoff.log
+	signoff run signoff/tsu_eco.toml -j 8 --record 2>&1 | tee $(ECO_LOGS)/signoff.log
 
 # The share is the sign-off run's [frozen] figures over the placed standard cells of the frozen DEF, so this step and
 # the next follow eco-signoff-run.
