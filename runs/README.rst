@@ -23,6 +23,8 @@ r10  new synthesis and outline, by hand     placed  +122.2  0.0     -15.5    n/a
 r11  committed flow at 0b99cdd              placed  +127.1  0.0     -15.5    n/a       n/a  15,719        52.4%
 r11  cloned gates, SLVT trunk, repaired     cts     +53.3   0.0     +9.3     n/a       n/a  17,517        55.6%
 r11  global route, repaired                 grt     +53.0   0.0     +10.0    0         n/a  17,554        55.7%
+r12  rebuilt, r09's M7 straps, tree stage   cts     +61.9   0.0     +9.6     n/a       n/a  17,535        55.6%
+r12  global route, repaired                 grt     +57.8   0.0     +7.9     0         n/a  17,606        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -38,4 +40,5 @@ Records:
 - r09-placed-trunk-and-routing.rst
 - r10-clock-tree-and-grid-trials.rst
 - r11-closure-flow.rst
+- r12-closure-rebuild.rst
 - ci-time.rst: where CI's time goes

@@ -1,0 +1,57 @@
+r12: the closure flow rebuilt from synthesis, with r09's M7 straps
+===================================================================
+
+The flow at commit 3e8705d ran from an empty build folder: ``make global-route``, then ``make signoff``. It is r11's
+flow with three changes, made because r11's detailed routing passes took two to three times as long as r09's for the
+same first-pass marker count:
+
+- M7, the top routing layer, has r09's straps every 21.6 um again, in place of r11's 10.8 um, with half the M6 to M7
+  and M7 to M8 via arrays;
+- the M8 to M9 via arrays stand at 228 nm in place of 114 nm: 252,000 cuts in place of about 1,000,000, with the same
+  straps (the power grid stage took 1 minute, where it took about 4);
+- global route holds back 45% of M2's tracks and 35% of M3's, where it held a quarter, and a quarter above.
+
+The machine was new for this run, so its stage times do not separate these changes from the machine.
+
+============================================  ==============  ==============
+Figure                                        r11             r12
+============================================  ==============  ==============
+setup WNS after global placement (SS)         n/a             +157.8 ps
+setup WNS after placement (SS)                +127.1 ps       +138.6 ps
+hold WNS after placement (FF)                 -15.5 ps        -15.7 ps
+latest clk arrival, tree stage (SS)           326.6 ps        332.5 ps
+port registers' arrival, tree stage (SS)      257.2 to 319.6  213.1 to 321.3
+setup WNS after the tree (SS)                 +53.3 ps        +61.9 ps
+hold WNS after the tree (FF)                  +9.3 ps         +9.6 ps
+global route overflow                         0               0
+setup WNS after global route (SS)             +53.0 ps        +57.8 ps
+hold WNS after global route (FF)              +10.0 ps        +7.9 ps
+cells after global route                      107,963         108,698
+utilization after global route                55.7%           55.8%
+global route wire                             1,026,037 um    1,051,308 um
+============================================  ==============  ==============
+
+Stage times: synthesis and floorplan 3 minutes, power grid 1, global placement 17, placement 3, tree 4 and global
+route with its repair 25 minutes. In global placement the first timing-driven pass buffered 881 nets with 3,331
+buffers (overflow 0.632) and the second 64 nets with 114 (overflow 0.194).
+
+Global route usage after repair: M2 36.9%, M3 34.4%, M4 30.6%, M5 17.3%, M6 18.2%, M7 2.1%, of the capacity left
+after the adjustments.
+
+Detailed routing
+----------------
+
+====================================  =============================  ==============================  ==============================
+Step                                  r09                            r11                             r12
+====================================  =============================  ==============================  ==============================
+pin access                            14 min                         15 min                          6 min
+first pass                            35 min, 44,278 markers         84 min, 44,280 markers          43 min, 38,812 markers
+first pass peak memory                37.9 GB                        41.6 GB                         38.7 GB
+second pass                           about 40 min, 5,997 markers    2 h 18 min, 6,783 markers       58 min, 6,037 markers
+peak memory, second pass              n/a                            44.2 GB                         42.6 GB
+====================================  =============================  ==============================  ==============================
+
+First-pass markers are mostly on M2 (9,234 end-of-line keep-out, 6,569 recheck, 2,574 shorts) and M3 (4,622 recheck,
+2,052 spacing), as in r09 and r11.
+
+The third pass was running when this record was first written (01:30, 1 h 53 min after the router started).
