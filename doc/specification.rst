@@ -605,7 +605,7 @@ Clock tree
 ==========
 
 The clock enters at the middle of the south edge. A trunk runs north in a channel between macros, never over them, where no
-buffer can stand. It is routed on M5 to M7 with double width and spacing, and it branches to each lane's clock gates at the
+buffer can stand. It is routed on M4 to M7 at the default width with double spacing, and it branches to each lane's clock gates at the
 centre of its column and to the distributor, the north band and the east strip. SRAM clock pins join the register tree.
 The tree uses LVT buffers and clock gates of x4 drive or more.
 
@@ -636,7 +636,8 @@ The tree is placed by our own script before the tree builder runs, and the build
 
 - An SLVT BUFx16f at the ``clk`` pin drives a hub about 35 um north of it. Trunk buffers join the taps in groups of four,
   and each trunk buffer stands most of the way back toward its driver, so the run from the pin to a gate makes no detour.
-  Port, hub, trunk and tap nets route at twice the width and spacing.
+  Port, hub, trunk and tap nets route at the default width with twice the spacing. Every routing layer takes rectangles
+  only, and double-width trunk wires left L and T shapes at the default via pads that the router did not clear (run r12).
 - Each tap drives the clock gates and free-register taps within 40 um. A free-register tap is one BUFx16f over up to 64
   registers without a gate, and it takes the place of the gate delay on their path. Taps, free-register taps and SRAM
   feeds are SLVT as well; every flop, latch and gate stays LVT.

@@ -48,10 +48,38 @@ pin access                            14 min                         15 min     
 first pass                            35 min, 44,278 markers         84 min, 44,280 markers          43 min, 38,812 markers
 first pass peak memory                37.9 GB                        41.6 GB                         38.7 GB
 second pass                           about 40 min, 5,997 markers    2 h 18 min, 6,783 markers       58 min, 6,037 markers
-peak memory, second pass              n/a                            44.2 GB                         42.6 GB
+third pass                            about 40 min, 4,132 markers    about 1 h 40 min, 5,090         45 min, 4,540 markers
+fourth pass                           104 markers                    about 55 min, 985               27 min, 957 markers
+fifth pass                            2 markers                      about 22 min, 719               11 min, 682 markers
+peak memory                           37.9 GB                        44.2 GB                         42.6 GB
 ====================================  =============================  ==============================  ==============================
 
 First-pass markers are mostly on M2 (9,234 end-of-line keep-out, 6,569 recheck, 2,574 shorts) and M3 (4,622 recheck,
 2,052 spacing), as in r09 and r11.
 
-The third pass was running when this record was first written (01:30, 1 h 53 min after the router started).
+The passes are about as long as r09's, but the markers fall as slowly as r11's after the third. The router's table by
+layer and kind shows why: the markers that stay are 'Rect Only' on M4, M5 and M6, where every other kind has nearly
+gone.
+
+=====  ========  =====================  ===========
+Pass   Markers   Rect Only (M4/M5/M6)   Other kinds
+=====  ========  =====================  ===========
+1      38,812    511 / 607 / 26         37,668
+2      6,037     382 / 619 / 15         5,021
+3      4,540     313 / 531 / 34         3,662
+4      957       190 / 441 / 14         312
+5      682       151 / 390 / 3          138
+=====  ========  =====================  ===========
+
+Every routing layer of the kit takes rectangles only (LEF58_RECTONLY on M2 to M7), and the only wires wider than the
+default are the 69 trunk nets of the tree (port, hub, trunk and taps), which the tree stage gives twice the width and
+spacing on M4 to M7. A wire of twice the width meets the default via pads and pin shapes in L and T shapes. At about
+15% a pass these markers would have needed tens of passes more, so this attempt was stopped after its fifth pass, 3 h 16
+min in. r09 had no width rule on its trunk, and r11 had the same rule and the same slow tail.
+
+Second attempt
+--------------
+
+``flow/detail_route.tcl`` now sets the trunk rule's width on each layer to the layer's default before routing, and keeps
+its double spacing; global route had reserved room for the wider wires. The tree stage and global route are unchanged, so
+the router restarted from the same global-route database at 02:53, on 8 threads.
