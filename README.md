@@ -18,12 +18,15 @@ failing item is listed in `signoff/pending` with its figure, and the table below
 that list reads `SIGNOFF OPEN`, with 23 checks passed, the record of `runs/signoff.csv` among them. The figures below are
 r09's; nothing later is signed off.
 
-Run r11 carries every closure fix (names kept through synthesis, the frozen outline as fixed figures, scan-port
+Run r11 carried every closure fix (names kept through synthesis, the frozen outline as fixed figures, scan-port
 constraints, port buffers after stitching, a denser grid with a bump-pad feed model, cloned lane gates with an SLVT
-trunk, and a repair stage on the routed, extracted database). It has reached global route with no overflow, setup +53.0
-ps and hold +10.0 ps, and a tree-stage insertion estimate of 326.6 ps. Its detailed routing is much slower than r09's:
-the first pass took 84 minutes where r09's took 35, for the same 44,280 markers, the second 2 hours 18 minutes (6,783
-markers, r09 5,997 in about 40 minutes), and the third was still running after 80 minutes, at up to 44 GB. Its repair stage, final stage and sign-off run are still to come (`runs/r11-closure-flow.rst`).
+trunk, and a repair stage on the routed, extracted database), but its detailed routing did not end: after five passes
+719 markers were left, where r09 had 2. Run r12 rebuilt the same flow from synthesis with r09's M7 straps and more
+room on M2 and M3 in global route. Its first two routing passes took 43 and 58 minutes, and its markers stayed just as
+r11's had: 544 of the 682 left after the fifth pass were 'Rect Only' on the double-width clock trunk, since every
+routing layer takes rectangles only. Detailed routing now draws the trunk at the default width with double spacing,
+and restarted from r12's global-route database (`runs/r12-closure-rebuild.rst`). Its repair stage, final stage and
+sign-off run are still to come.
 
 `make signoff` now runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
 ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
@@ -123,9 +126,10 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
   opens.
 - The insertion figure from placement estimates (353.9 ps) and the one from the routed layout with sign-off's extraction
   (352.9 ps) agree, but an extraction of the same layout without via resistance read 237.0 ps.
-- Detailed routing took 2 hours 22 minutes in r09 at a peak of 37.9 GB, and in r11 its first three passes alone took
-  over 5 hours at up to 44 GB, so two runs cannot share the machine, and a whole `make signoff` with the ECO may not
-  fit in one working day. The cause of r11's slower passes is not found (`runs/r11-closure-flow.rst`).
+- Detailed routing took 2 hours 22 minutes in r09 at a peak of 37.9 GB, and r12's first five passes 3 hours 10
+  minutes at up to 42.6 GB, so two runs cannot share the machine, and a whole `make signoff` with the ECO may not fit
+  in one working day. r11's and r12's slow tails were 'Rect Only' markers on the double-width trunk; whether drawing it
+  at the default width ends the route as quickly as r09's is not yet seen.
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
