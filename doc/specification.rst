@@ -645,6 +645,10 @@ The tree is placed by our own script before the tree builder runs, and the build
   50 um across, and each clone sits in the middle of its part. Every other gate is moved to the middle of its registers.
 - SRAM clock pins are taken off before the builder runs. Each SRAM then gets its own buffer halfway from the nearest tree
   buffer under its gate or any clone of it, fed one level above that buffer.
+- Registers on port paths must arrive within 62.5 ps of the mean arrival at the registers. After routing, on the
+  extracted layout, a port register more than 50 ps before the mean gets a BUFx2 of its own in front of its clock pin.
+  At the tree stage of run r12 one register, the egress tile-out event, stood 56.8 ps before the mean of 254.4 ps, and
+  such a buffer moved it 18.4 ps later.
 
 On the latest register path at SS (tree-stage trial 6 of run r10, capture path, early) the stages compare with the
 budget as follows:

@@ -9,24 +9,27 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # MISSES AFTER ROUTING
-# The extraction session wrote the SPEF and the worst figures. A clean layout goes on as it is.
+# The extraction session wrote the SPEF and the worst figures. Unchanged nets keep the extracted parasitics and new ones
+# are estimated from placement. A clean layout, with its port registers in their window, goes on as it is.
 set file [open $build/reports/routed_misses.txt]
 lassign [read $file] - setup - hold - electrical
 close $file
 puts "routed: setup $setup ps, hold $hold ps, $electrical electrical misses"
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+source flow/port_skew.tcl
+set early [early_port_registers]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $early]} {
   write_db $build/route_repaired.odb
   exit
 }
 
 # REPAIR ON EXTRACTED PARASITICS
-# Unchanged nets keep the extracted parasitics and new ones are estimated from placement. Only new and resized cells may
-# move, so every placed cell is locked while the new ones are legalized. Nets that gained, lost or moved a pin lose their
-# wires and are routed again; the rest keep theirs.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
-}
+# Early port registers get their clock buffers first, so that hold repair sees their later clock. Only new and resized
+# cells may move, so every placed cell is locked while the new ones are legalized. Nets that gained, lost or moved a pin
+# lose their wires and are routed again; the rest keep theirs.
 set masters [dict create]
 set cell_nets [dict create]
 foreach inst [$block getInsts] {
@@ -52,6 +55,8 @@ foreach net [$block getNets] {
 }
 puts "repair: [dict size $held] signal nets with their wires held aside"
 global_route -start_incremental
+set port_delays [delay_port_registers $early]
+puts "repair: [llength $port_delays] port registers behind a clock buffer"
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
