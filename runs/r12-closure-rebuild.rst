@@ -83,3 +83,16 @@ Second attempt
 ``flow/detail_route.tcl`` now sets the trunk rule's width on each layer to the layer's default before routing, and keeps
 its double spacing; global route had reserved room for the wider wires. The tree stage and global route are unchanged, so
 the router restarted from the same global-route database at 02:53, on 8 threads.
+
+========================  ============================  ============================
+Step                      first attempt                 second attempt
+========================  ============================  ============================
+pin access                6 min                         6 min
+first pass                43 min, 38,812 markers        51 min, 36,671 markers
+'Rect Only' after pass 1  1,144                         0
+first pass peak memory    38.7 GB                       38.9 GB
+========================  ============================  ============================
+
+With the trunk at the default width the first pass leaves no 'Rect Only' marker, and 2,141 fewer markers in all. The
+second pass was running at 03:55, 1 h 2 min after the restart.
+
