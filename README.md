@@ -26,9 +26,10 @@ room on M2 and M3 in global route. Its first two routing passes took 43 and 58 m
 r11's had: 544 of the 682 left after the fifth pass were 'Rect Only' on the double-width clock trunk, since every
 routing layer takes rectangles only. Detailed routing now draws the trunk at the default width with double spacing,
 and restarted from r12's global-route database: its first pass took 51 minutes and left 36,671 markers, none of them
-'Rect Only' (`runs/r12-closure-rebuild.rst`). Its repair stage, final stage and sign-off run are still to come. The
+'Rect Only', and its second 78 minutes with 4,573 (`runs/r12-closure-rebuild.rst`). Its repair stage, final stage and sign-off run are still to come. The
 repair stage now also puts a clock buffer in front of any port register more than 50 ps before the mean clock
-arrival, since sign-off holds them within 62.5 ps; at r12's tree stage one register stood 56.8 ps early.
+arrival, since sign-off holds them within 62.5 ps; at r12's tree stage one register stood 56.8 ps early. That step has run
+on the tree-stage database only, not yet on a routed one.
 
 `make signoff` now runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
 ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
