@@ -92,11 +92,13 @@ first pass                43 min, 38,812 markers        51 min, 36,671 markers
 'Rect Only' after pass 1  1,144                         0
 first pass peak memory    38.7 GB                       38.9 GB
 second pass               58 min, 6,037 markers         78 min, 4,573 markers
+third pass                45 min, 4,540 markers         57 min, 3,156 markers
 peak memory, second pass  42.6 GB                       41.4 GB
 ========================  ============================  ============================
 
 With the trunk at the default width the first pass leaves no 'Rect Only' marker, and 2,141 fewer markers in all; after
 the second pass no 'Rect Only' marker has come back, and 1,464 fewer are left than in the first attempt, mostly
-end-of-line keep-out and recheck on M2 and spacing on M3. The second pass took 20 minutes longer. The third pass began
-at 05:10, 2 h 17 min after the restart.
+end-of-line keep-out and recheck on M2 and spacing on M3. The second pass took 20 minutes longer. The third pass took
+57 minutes and left 3,156 markers (first attempt: 4,540). The fourth began at 06:07, 3 h 14 min after the restart, and
+the machine's stop is expected before this attempt ends.
 
