@@ -332,7 +332,8 @@ dict for {name wire} $held {
 puts [format "ECO nets routed again: %d; nets with their frozen wires: %d" [dict size $rerouted] $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+source flow/route_incremental.tcl
+route_incremental $build/reports/eco_drc.rpt
 puts "ECO route markers [detailed_route_num_drvs]"
 
 # FILL

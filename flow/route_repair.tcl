@@ -113,6 +113,7 @@ puts [format "repair: %d cells added or resized, %d removed, %d nets routed agai
   [llength $changed] $removed [dict size $rerouted] $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
 
-detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
+source flow/route_incremental.tcl
+route_incremental $build/reports/route_repair_drc.rpt
 puts "ROUTE REPAIR markers [detailed_route_num_drvs]"
 write_db $build/route_repaired.odb
