@@ -103,10 +103,11 @@ from = ["u_regs.core_read_data"]
 reason = "read data held in clk from the acknowledge until the request falls; pclk samples it only after the synchronized acknowledge rises"
 
 # POWER
-# Feed points model the chip grid: one a rail on a 50 um grid, on the M9 straps (scripts/feed_points.tcl writes these two lines).
+# Feed points model the chip's bump array: each rail's bumps 50 um apart, VSS offset from VDD by 25 um in x, each on a
+# 16 um pad that joins its rail's M9 straps at four points apiece (scripts/feed_points.tcl writes these two lines).
 [power]
-sources.VDD = [["M9", 8.48, 26.39], ["M9", 8.48, 76.39], ["M9", 8.48, 126.39], ["M9", 8.48, 176.38], ["M9", 73.28, 26.39], ["M9", 73.28, 76.39], ["M9", 73.28, 126.39], ["M9", 73.28, 176.38], ["M9", 116.48, 26.39], ["M9", 116.48, 76.39], ["M9", 116.48, 126.39], ["M9", 116.48, 176.38], ["M9", 159.68, 26.39], ["M9", 159.68, 76.39], ["M9", 159.68, 126.39], ["M9", 159.68, 176.38], ["M9", 224.48, 26.39], ["M9", 224.48, 76.39], ["M9", 224.48, 126.39], ["M9", 224.48, 176.38], ["M9", 267.68, 26.39], ["M9", 267.68, 76.39], ["M9", 267.68, 126.39], ["M9", 267.68, 176.38]]
-sources.VSS = [["M9", 6.48, 26.39], ["M9", 6.48, 76.39], ["M9", 6.48, 126.39], ["M9", 6.48, 176.38], ["M9", 71.28, 26.39], ["M9", 71.28, 76.39], ["M9", 71.28, 126.39], ["M9", 71.28, 176.38], ["M9", 114.48, 26.39], ["M9", 114.48, 76.39], ["M9", 114.48, 126.39], ["M9", 114.48, 176.38], ["M9", 157.68, 26.39], ["M9", 157.68, 76.39], ["M9", 157.68, 126.39], ["M9", 157.68, 176.38], ["M9", 222.48, 26.39], ["M9", 222.48, 76.39], ["M9", 222.48, 126.39], ["M9", 222.48, 176.38], ["M9", 265.68, 26.39], ["M9", 265.68, 76.39], ["M9", 265.68, 126.39], ["M9", 265.68, 176.38]]
+sources.VDD = [["M9", 48.080, 20.385], ["M9", 48.080, 24.385], ["M9", 48.080, 28.385], ["M9", 48.080, 32.385], ["M9", 42.080, 20.385], ["M9", 42.080, 24.385], ["M9", 42.080, 28.385], ["M9", 42.080, 32.385], ["M9", 36.080, 20.385], ["M9", 36.080, 24.385], ["M9", 36.080, 28.385], ["M9", 36.080, 32.385], ["M9", 48.080, 70.385], ["M9", 48.080, 74.385], ["M9", 48.080, 78.385], ["M9", 48.080, 82.385], ["M9", 42.080, 70.385], ["M9", 42.080, 74.385], ["M9", 42.080, 78.385], ["M9", 42.080, 82.385], ["M9", 36.080, 70.385], ["M9", 36.080, 74.385], ["M9", 36.080, 78.385], ["M9", 36.080, 82.385], ["M9", 48.080, 120.385], ["M9", 48.080, 124.385], ["M9", 48.080, 128.385], ["M9", 48.080, 132.385], ["M9", 42.080, 120.385], ["M9", 42.080, 124.385], ["M9", 42.080, 128.385], ["M9", 42.080, 132.385], ["M9", 36.080, 120.385], ["M9", 36.080, 124.385], ["M9", 36.080, 128.385], ["M9", 36.080, 132.385], ["M9", 48.080, 170.385], ["M9", 48.080, 174.385], ["M9", 48.080, 178.385], ["M9", 48.080, 182.385], ["M9", 42.080, 170.385], ["M9", 42.080, 174.385], ["M9", 42.080, 178.385], ["M9", 42.080, 182.385], ["M9", 36.080, 170.385], ["M9", 36.080, 174.385], ["M9", 36.080, 178.385], ["M9", 36.080, 182.385], ["M9", 96.080, 20.385], ["M9", 96.080, 24.385], ["M9", 96.080, 28.385], ["M9", 96.080, 32.385], ["M9", 90.080, 20.385], ["M9", 90.080, 24.385], ["M9", 90.080, 28.385], ["M9", 90.080, 32.385], ["M9", 84.080, 20.385], ["M9", 84.080, 24.385], ["M9", 84.080, 28.385], ["M9", 84.080, 32.385], ["M9", 96.080, 70.385], ["M9", 96.080, 74.385], ["M9", 96.080, 78.385], ["M9", 96.080, 82.385], ["M9", 90.080, 70.385], ["M9", 90.080, 74.385], ["M9", 90.080, 78.385], ["M9", 90.080, 82.385], ["M9", 84.080, 70.385], ["M9", 84.080, 74.385], ["M9", 84.080, 78.385], ["M9", 84.080, 82.385], ["M9", 96.080, 120.385], ["M9", 96.080, 124.385], ["M9", 96.080, 128.385], ["M9", 96.080, 132.385], ["M9", 90.080, 120.385], ["M9", 90.080, 124.385], ["M9", 90.080, 128.385], ["M9", 90.080, 132.385], ["M9", 84.080, 120.385], ["M9", 84.080, 124.385], ["M9", 84.080, 128.385], ["M9", 84.080, 132.385], ["M9", 96.080, 170.385], ["M9", 96.080, 174.385], ["M9", 96.080, 178.385], ["M9", 96.080, 182.385], ["M9", 90.080, 170.385], ["M9", 90.080, 174.385], ["M9", 90.080, 178.385], ["M9", 90.080, 182.385], ["M9", 84.080, 170.385], ["M9", 84.080, 174.385], ["M9", 84.080, 178.385], ["M9", 84.080, 182.385], ["M9", 144.080, 20.385], ["M9", 144.080, 24.385], ["M9", 144.080, 28.385], ["M9", 144.080, 32.385], ["M9", 138.080, 20.385], ["M9", 138.080, 24.385], ["M9", 138.080, 28.385], ["M9", 138.080, 32.385], ["M9", 144.080, 70.385], ["M9", 144.080, 74.385], ["M9", 144.080, 78.385], ["M9", 144.080, 82.385], ["M9", 138.080, 70.385], ["M9", 138.080, 74.385], ["M9", 138.080, 78.385], ["M9", 138.080, 82.385], ["M9", 144.080, 120.385], ["M9", 144.080, 124.385], ["M9", 144.080, 128.385], ["M9", 144.080, 132.385], ["M9", 138.080, 120.385], ["M9", 138.080, 124.385], ["M9", 138.080, 128.385], ["M9", 138.080, 132.385], ["M9", 144.080, 170.385], ["M9", 144.080, 174.385], ["M9", 144.080, 178.385], ["M9", 144.080, 182.385], ["M9", 138.080, 170.385], ["M9", 138.080, 174.385], ["M9", 138.080, 178.385], ["M9", 138.080, 182.385], ["M9", 198.080, 20.385], ["M9", 198.080, 24.385], ["M9", 198.080, 28.385], ["M9", 198.080, 32.385], ["M9", 192.080, 20.385], ["M9", 192.080, 24.385], ["M9", 192.080, 28.385], ["M9", 192.080, 32.385], ["M9", 186.080, 20.385], ["M9", 186.080, 24.385], ["M9", 186.080, 28.385], ["M9", 186.080, 32.385], ["M9", 198.080, 70.385], ["M9", 198.080, 74.385], ["M9", 198.080, 78.385], ["M9", 198.080, 82.385], ["M9", 192.080, 70.385], ["M9", 192.080, 74.385], ["M9", 192.080, 78.385], ["M9", 192.080, 82.385], ["M9", 186.080, 70.385], ["M9", 186.080, 74.385], ["M9", 186.080, 78.385], ["M9", 186.080, 82.385], ["M9", 198.080, 120.385], ["M9", 198.080, 124.385], ["M9", 198.080, 128.385], ["M9", 198.080, 132.385], ["M9", 192.080, 120.385], ["M9", 192.080, 124.385], ["M9", 192.080, 128.385], ["M9", 192.080, 132.385], ["M9", 186.080, 120.385], ["M9", 186.080, 124.385], ["M9", 186.080, 128.385], ["M9", 186.080, 132.385], ["M9", 198.080, 170.385], ["M9", 198.080, 174.385], ["M9", 198.080, 178.385], ["M9", 198.080, 182.385], ["M9", 192.080, 170.385], ["M9", 192.080, 174.385], ["M9", 192.080, 178.385], ["M9", 192.080, 182.385], ["M9", 186.080, 170.385], ["M9", 186.080, 174.385], ["M9", 186.080, 178.385], ["M9", 186.080, 182.385], ["M9", 246.080, 20.385], ["M9", 246.080, 24.385], ["M9", 246.080, 28.385], ["M9", 246.080, 32.385], ["M9", 240.080, 20.385], ["M9", 240.080, 24.385], ["M9", 240.080, 28.385], ["M9", 240.080, 32.385], ["M9", 234.080, 20.385], ["M9", 234.080, 24.385], ["M9", 234.080, 28.385], ["M9", 234.080, 32.385], ["M9", 246.080, 70.385], ["M9", 246.080, 74.385], ["M9", 246.080, 78.385], ["M9", 246.080, 82.385], ["M9", 240.080, 70.385], ["M9", 240.080, 74.385], ["M9", 240.080, 78.385], ["M9", 240.080, 82.385], ["M9", 234.080, 70.385], ["M9", 234.080, 74.385], ["M9", 234.080, 78.385], ["M9", 234.080, 82.385], ["M9", 246.080, 120.385], ["M9", 246.080, 124.385], ["M9", 246.080, 128.385], ["M9", 246.080, 132.385], ["M9", 240.080, 120.385], ["M9", 240.080, 124.385], ["M9", 240.080, 128.385], ["M9", 240.080, 132.385], ["M9", 234.080, 120.385], ["M9", 234.080, 124.385], ["M9", 234.080, 128.385], ["M9", 234.080, 132.385], ["M9", 246.080, 170.385], ["M9", 246.080, 174.385], ["M9", 246.080, 178.385], ["M9", 246.080, 182.385], ["M9", 240.080, 170.385], ["M9", 240.080, 174.385], ["M9", 240.080, 178.385], ["M9", 240.080, 182.385], ["M9", 234.080, 170.385], ["M9", 234.080, 174.385], ["M9", 234.080, 178.385], ["M9", 234.080, 182.385]]
+sources.VSS = [["M9", 21.080, 20.385], ["M9", 21.080, 24.385], ["M9", 21.080, 28.385], ["M9", 21.080, 32.385], ["M9", 15.080, 20.385], ["M9", 15.080, 24.385], ["M9", 15.080, 28.385], ["M9", 15.080, 32.385], ["M9", 9.080, 20.385], ["M9", 9.080, 24.385], ["M9", 9.080, 28.385], ["M9", 9.080, 32.385], ["M9", 21.080, 70.385], ["M9", 21.080, 74.385], ["M9", 21.080, 78.385], ["M9", 21.080, 82.385], ["M9", 15.080, 70.385], ["M9", 15.080, 74.385], ["M9", 15.080, 78.385], ["M9", 15.080, 82.385], ["M9", 9.080, 70.385], ["M9", 9.080, 74.385], ["M9", 9.080, 78.385], ["M9", 9.080, 82.385], ["M9", 21.080, 120.385], ["M9", 21.080, 124.385], ["M9", 21.080, 128.385], ["M9", 21.080, 132.385], ["M9", 15.080, 120.385], ["M9", 15.080, 124.385], ["M9", 15.080, 128.385], ["M9", 15.080, 132.385], ["M9", 9.080, 120.385], ["M9", 9.080, 124.385], ["M9", 9.080, 128.385], ["M9", 9.080, 132.385], ["M9", 21.080, 170.385], ["M9", 21.080, 174.385], ["M9", 21.080, 178.385], ["M9", 21.080, 182.385], ["M9", 15.080, 170.385], ["M9", 15.080, 174.385], ["M9", 15.080, 178.385], ["M9", 15.080, 182.385], ["M9", 9.080, 170.385], ["M9", 9.080, 174.385], ["M9", 9.080, 178.385], ["M9", 9.080, 182.385], ["M9", 69.080, 20.385], ["M9", 69.080, 24.385], ["M9", 69.080, 28.385], ["M9", 69.080, 32.385], ["M9", 63.080, 20.385], ["M9", 63.080, 24.385], ["M9", 63.080, 28.385], ["M9", 63.080, 32.385], ["M9", 69.080, 70.385], ["M9", 69.080, 74.385], ["M9", 69.080, 78.385], ["M9", 69.080, 82.385], ["M9", 63.080, 70.385], ["M9", 63.080, 74.385], ["M9", 63.080, 78.385], ["M9", 63.080, 82.385], ["M9", 69.080, 120.385], ["M9", 69.080, 124.385], ["M9", 69.080, 128.385], ["M9", 69.080, 132.385], ["M9", 63.080, 120.385], ["M9", 63.080, 124.385], ["M9", 63.080, 128.385], ["M9", 63.080, 132.385], ["M9", 69.080, 170.385], ["M9", 69.080, 174.385], ["M9", 69.080, 178.385], ["M9", 69.080, 182.385], ["M9", 63.080, 170.385], ["M9", 63.080, 174.385], ["M9", 63.080, 178.385], ["M9", 63.080, 182.385], ["M9", 123.080, 20.385], ["M9", 123.080, 24.385], ["M9", 123.080, 28.385], ["M9", 123.080, 32.385], ["M9", 117.080, 20.385], ["M9", 117.080, 24.385], ["M9", 117.080, 28.385], ["M9", 117.080, 32.385], ["M9", 111.080, 20.385], ["M9", 111.080, 24.385], ["M9", 111.080, 28.385], ["M9", 111.080, 32.385], ["M9", 123.080, 70.385], ["M9", 123.080, 74.385], ["M9", 123.080, 78.385], ["M9", 123.080, 82.385], ["M9", 117.080, 70.385], ["M9", 117.080, 74.385], ["M9", 117.080, 78.385], ["M9", 117.080, 82.385], ["M9", 111.080, 70.385], ["M9", 111.080, 74.385], ["M9", 111.080, 78.385], ["M9", 111.080, 82.385], ["M9", 123.080, 120.385], ["M9", 123.080, 124.385], ["M9", 123.080, 128.385], ["M9", 123.080, 132.385], ["M9", 117.080, 120.385], ["M9", 117.080, 124.385], ["M9", 117.080, 128.385], ["M9", 117.080, 132.385], ["M9", 111.080, 120.385], ["M9", 111.080, 124.385], ["M9", 111.080, 128.385], ["M9", 111.080, 132.385], ["M9", 123.080, 170.385], ["M9", 123.080, 174.385], ["M9", 123.080, 178.385], ["M9", 123.080, 182.385], ["M9", 117.080, 170.385], ["M9", 117.080, 174.385], ["M9", 117.080, 178.385], ["M9", 117.080, 182.385], ["M9", 111.080, 170.385], ["M9", 111.080, 174.385], ["M9", 111.080, 178.385], ["M9", 111.080, 182.385], ["M9", 171.080, 20.385], ["M9", 171.080, 24.385], ["M9", 171.080, 28.385], ["M9", 171.080, 32.385], ["M9", 165.080, 20.385], ["M9", 165.080, 24.385], ["M9", 165.080, 28.385], ["M9", 165.080, 32.385], ["M9", 159.080, 20.385], ["M9", 159.080, 24.385], ["M9", 159.080, 28.385], ["M9", 159.080, 32.385], ["M9", 171.080, 70.385], ["M9", 171.080, 74.385], ["M9", 171.080, 78.385], ["M9", 171.080, 82.385], ["M9", 165.080, 70.385], ["M9", 165.080, 74.385], ["M9", 165.080, 78.385], ["M9", 165.080, 82.385], ["M9", 159.080, 70.385], ["M9", 159.080, 74.385], ["M9", 159.080, 78.385], ["M9", 159.080, 82.385], ["M9", 171.080, 120.385], ["M9", 171.080, 124.385], ["M9", 171.080, 128.385], ["M9", 171.080, 132.385], ["M9", 165.080, 120.385], ["M9", 165.080, 124.385], ["M9", 165.080, 128.385], ["M9", 165.080, 132.385], ["M9", 159.080, 120.385], ["M9", 159.080, 124.385], ["M9", 159.080, 128.385], ["M9", 159.080, 132.385], ["M9", 171.080, 170.385], ["M9", 171.080, 174.385], ["M9", 171.080, 178.385], ["M9", 171.080, 182.385], ["M9", 165.080, 170.385], ["M9", 165.080, 174.385], ["M9", 165.080, 178.385], ["M9", 165.080, 182.385], ["M9", 159.080, 170.385], ["M9", 159.080, 174.385], ["M9", 159.080, 178.385], ["M9", 159.080, 182.385], ["M9", 219.080, 20.385], ["M9", 219.080, 24.385], ["M9", 219.080, 28.385], ["M9", 219.080, 32.385], ["M9", 213.080, 20.385], ["M9", 213.080, 24.385], ["M9", 213.080, 28.385], ["M9", 213.080, 32.385], ["M9", 219.080, 70.385], ["M9", 219.080, 74.385], ["M9", 219.080, 78.385], ["M9", 219.080, 82.385], ["M9", 213.080, 70.385], ["M9", 213.080, 74.385], ["M9", 213.080, 78.385], ["M9", 213.080, 82.385], ["M9", 219.080, 120.385], ["M9", 219.080, 124.385], ["M9", 219.080, 128.385], ["M9", 219.080, 132.385], ["M9", 213.080, 120.385], ["M9", 213.080, 124.385], ["M9", 213.080, 128.385], ["M9", 213.080, 132.385], ["M9", 219.080, 170.385], ["M9", 219.080, 174.385], ["M9", 219.080, 178.385], ["M9", 219.080, 182.385], ["M9", 213.080, 170.385], ["M9", 213.080, 174.385], ["M9", 213.080, 178.385], ["M9", 213.080, 182.385], ["M9", 273.080, 20.385], ["M9", 273.080, 24.385], ["M9", 273.080, 28.385], ["M9", 273.080, 32.385], ["M9", 267.080, 20.385], ["M9", 267.080, 24.385], ["M9", 267.080, 28.385], ["M9", 267.080, 32.385], ["M9", 261.080, 20.385], ["M9", 261.080, 24.385], ["M9", 261.080, 28.385], ["M9", 261.080, 32.385], ["M9", 273.080, 70.385], ["M9", 273.080, 74.385], ["M9", 273.080, 78.385], ["M9", 273.080, 82.385], ["M9", 267.080, 70.385], ["M9", 267.080, 74.385], ["M9", 267.080, 78.385], ["M9", 267.080, 82.385], ["M9", 261.080, 70.385], ["M9", 261.080, 74.385], ["M9", 261.080, 78.385], ["M9", 261.080, 82.385], ["M9", 273.080, 120.385], ["M9", 273.080, 124.385], ["M9", 273.080, 128.385], ["M9", 273.080, 132.385], ["M9", 267.080, 120.385], ["M9", 267.080, 124.385], ["M9", 267.080, 128.385], ["M9", 267.080, 132.385], ["M9", 261.080, 120.385], ["M9", 261.080, 124.385], ["M9", 261.080, 128.385], ["M9", 261.080, 132.385], ["M9", 273.080, 170.385], ["M9", 273.080, 174.385], ["M9", 273.080, 178.385], ["M9", 273.080, 182.385], ["M9", 267.080, 170.385], ["M9", 267.080, 174.385], ["M9", 267.080, 178.385], ["M9", 267.080, 182.385], ["M9", 261.080, 170.385], ["M9", 261.080, 174.385], ["M9", 261.080, 178.385], ["M9", 261.080, 182.385]]
 
 # OUTLINE
 # Fixed at RTL freeze, 282.906 x 202.770 um; the bounds allow for rounding only.
