@@ -100,5 +100,39 @@ With the trunk at the default width the first pass leaves no 'Rect Only' marker,
 the second pass no 'Rect Only' marker has come back, and 1,464 fewer are left than in the first attempt, mostly
 end-of-line keep-out and recheck on M2 and spacing on M3. The second pass took 20 minutes longer. The third pass took
 57 minutes and left 3,156 markers (first attempt: 4,540). The fourth began at 06:07, 3 h 14 min after the restart, and
-the machine's stop is expected before this attempt ends.
+the machine's stop ended it.
+
+Third attempt: routed
+---------------------
+
+``make signoff`` at commit 155fcdf took the same global-route database, whose inputs are unchanged in content, and ran
+the same router script on 8 threads again from 06:33 on 2026-12-24. The first three passes left exactly the markers of
+the second attempt, so the route repeats at a fixed thread count; their times differ with the machine's load.
+
+========================  ============================  ============================
+Step                      second attempt                third attempt
+========================  ============================  ============================
+pin access                6 min                         9 min
+first pass                51 min, 36,671 markers        47 min, 36,671 markers
+second pass               78 min, 4,573 markers         63 min, 4,573 markers
+third pass                57 min, 3,156 markers         42 min, 3,156 markers
+fourth pass               stopped                       29 min, 100 markers
+fifth and sixth passes    n/a                           3 min and 1 min, 7 markers
+last pass                 n/a                           9 min, 0 markers
+whole route               n/a                           3 h 24 min, peak 43.0 GB
+========================  ============================  ============================
+
+The routed layout has 840,480 um of signal wire and 1,190,092 vias (r09: 840,300 um, 1,238,225 vias). The markers after
+the third pass were mostly end-of-line keep-out and recheck on M2, spacing on M3, and cut spacing on V3::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0    108      0     41      0      8      0
+    EOL                  0    122     35      0     32      0      3      0      0
+    Metal Spacing       32     61    524      0     96      0     23      0      5
+    Recheck             14    465    362      0     52      0      1      0      0
+    Short                0     61     86      0     39      0      1      0      0
+    eolKeepOut           0    702    131      0    140      0     12      0      0
+
+Drawing the trunk at the default width ended the route: r12 now routes in 3 h 24 min, against r09's 2 h 22 min at a
+first-pass marker count 17% lower than r09's.
 
