@@ -136,3 +136,31 @@ the third pass were mostly end-of-line keep-out and recheck on M2, spacing on M3
 Drawing the trunk at the default width ended the route: r12 now routes in 3 h 24 min, against r09's 2 h 22 min at a
 first-pass marker count 17% lower than r09's.
 
+
+Route repair: stopped
+---------------------
+
+The routed layout, extracted in its own session with the kit's via resistance, reads setup +78.1 ps at SS and hold
+-18.0 ps at FF (88 endpoints, worst a spill FIFO scan input), with 4 slew misses (worst 381.4 ps on a scan input). The
+egress tile-out event register arrives 54.5 ps before the mean of 242.1 ps, so the repair stage gave it a clock
+buffer. Repair then added 3 buffers and resized 1 cell for slew, found no setup miss and added 9 hold buffers (hold WNS
++5.0 ps on its estimate); 89 cells were placed again (92.5 um of displacement in all) and 177 nets lost their wires.
+
+The incremental route did not converge:
+
+=======================  ===============================================================
+Step                     route repair
+=======================  ===============================================================
+first pass               53 min, 2,903 markers (M1 spacing 1,181, M2 spacing 1,473)
+second pass              43 min, 5,318 markers, peak 47.3 GB
+third pass               stopped after 7 min by DRT-1231 on a scan flop's SI pin
+retries                  two nets lost their wires and the route restarted from its first
+                         pass; a third DRT-1231 followed, and the stage was stopped
+=======================  ===============================================================
+
+177 rerouted nets cannot account for 2,903 markers, almost all metal spacing on M1 and M2, on a layout that the router
+had left with none. The router reads the kept wires back from the database with pin access computed afresh, and the
+markers sit where the old wires meet the pins. The ECO routes the same way, so this is open for both. The next trial is
+the router alone on the unchanged routed database, which separates the router's reading of kept wires from this
+stage's detaching and attaching them. Repair before detailed routing with a hold margin that covers the 26 ps between
+global-route and routed hold (+7.9 against -18.0 ps) would leave this stage nothing to route.

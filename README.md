@@ -25,8 +25,7 @@ trunk, and a repair stage on the routed, extracted database), but its detailed r
 room on M2 and M3 in global route. Its first two routing passes took 43 and 58 minutes, and its markers stayed just as
 r11's had: 544 of the 682 left after the fifth pass were 'Rect Only' on the double-width clock trunk, since every
 routing layer takes rectangles only. Detailed routing now draws the trunk at the default width with double spacing,
-and restarted from r12's global-route database: its first pass took 51 minutes and left 36,671 markers, none of them
-'Rect Only', and its second 78 minutes with 4,573 (`runs/r12-closure-rebuild.rst`). Its repair stage, final stage and sign-off run are still to come. The
+and r12 then routed with no marker in 3 h 24 min (`runs/r12-closure-rebuild.rst`). Routed and extracted, it reads setup +78.1 ps and hold -18.0 ps at FF on 88 endpoints. The repair stage's incremental route of 177 nets did not converge (2,903 markers after its first pass and 5,318 after its second, mostly M1 and M2 spacing, then DRT-1231 stops) and was stopped, so r12 has no final database and no sign-off run. The
 repair stage now also puts a clock buffer in front of any port register more than 50 ps before the mean clock
 arrival, since sign-off holds them within 62.5 ps; at r12's tree stage one register stood 56.8 ps early. That step has run
 on the tree-stage database only, not yet on a routed one.
