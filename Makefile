@@ -32,6 +32,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/clock_cells.tcl flow/report.tcl constr
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route,flow/detail_route.tcl))
 $(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
 $(eval $(call stamp,final,flow/final.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
@@ -95,9 +96,12 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
 
 # The routed database is extracted in a session of its own. Any setup, hold or electrical miss left is then repaired on
 # those parasitics, and only the nets it touches are routed again.
-$(BUILD)/route_repaired.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
+$(BUILD)/route_repair_placed.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
 	$(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/route_extract.log
-	openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
+
+$(BUILD)/route_repaired.odb: $(BUILD)/route_repair_placed.odb $(STAMPS)/route_repair_route.sha
+	openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_repair_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log
 
 $(BUILD)/final/tsu.odb: $(BUILD)/route_repaired.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -12,17 +12,24 @@ ECO_SDC   ?= constraints/tsu.sdc
 ECO_LOGS   = $(ECO_BUILD)/logs
 ECO_SIGNOFF = build/signoff/tsu_eco
 
-$(eval $(call stamp,eco,eco/eco.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl eco/start_parasitics.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
+$(eval $(call stamp,eco,eco/eco.tcl eco/eco_setup.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl eco/start_parasitics.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
+$(eval $(call stamp,eco_route,eco/eco_route.tcl eco/eco_setup.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
 
 .PHONY: eco eco-gds eco-signoff eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells
 eco: $(ECO_BUILD)/final/tsu.odb
 eco-gds: $(ECO_BUILD)/final/tsu.gds
 
-# The detailed router checks pin access and every routed region again, so the ECO takes the routing stages' threads.
-$(ECO_BUILD)/final/tsu.odb: $(ECO_START) $(KIT_FILES) $(STAMPS)/eco.sha
+# Repair and legalization in one session; routing, fill and the reports after the ECO in a second, which holds no
+# timing data while the router runs. The detailed router checks pin access and every routed region again, so the
+# second session takes the routing stages' threads.
+ECO_SETTINGS = ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(ECO_BUILD) ECO_KIT=$(KIT) ECO_SDC=$(ECO_SDC)
+
+$(ECO_BUILD)/eco_placed.odb: $(ECO_START) $(KIT_FILES) $(STAMPS)/eco.sha
 	mkdir -p $(ECO_LOGS)
-	ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(ECO_BUILD) ECO_KIT=$(KIT) ECO_SDC=$(ECO_SDC) \
-	  openroad -threads $(ROUTE_CORES) -no_init -exit eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
+	$(ECO_SETTINGS) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
+
+$(ECO_BUILD)/final/tsu.odb: $(ECO_BUILD)/eco_placed.odb $(STAMPS)/eco_route.sha
+	$(ECO_SETTINGS) openroad -threads $(ROUTE_CORES) -no_init -exit eco/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
 
 # GDS
 # As for the frozen design, from the ECO's DEF.

@@ -1,75 +1,10 @@
 source flow/setup.tcl
 
-# PATHS
-# The frozen database is only read. ECO_INPUT, ECO_OUTPUT, ECO_KIT and ECO_SDC point the stage at another design.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-set input [setting ECO_INPUT build/tsu/final/tsu.odb]
-set build [setting ECO_OUTPUT build/tsu_eco]
-set kit [setting ECO_KIT build/kit]
-set sdc [setting ECO_SDC constraints/tsu.sdc]
-foreach file [list $input $sdc $kit/banned_cells.txt $kit/dont_use.tcl $kit/setRC.tcl $kit/rcx_patterns.rules] {
-  if {![file isfile $file]} {
-    error "eco: missing input $file"
-  }
-}
-if {[file normalize $build/final/tsu.odb] eq [file normalize $input]} {
-  error "eco: output $build/final/tsu.odb would overwrite the frozen database"
-}
-file mkdir $build/reports $build/final
-file delete $build/final/tsu.odb
-
-# UPDATED KIT
-# restrict_cells keeps the flow's bar and loads the platform's layer RC, which the kit's file then replaces value for
-# value. The kit's bar goes on top of the flow's.
+source eco/eco_setup.tcl
+file delete $build/final/tsu.odb $build/eco_placed.odb
 read_db $input
-restrict_cells
-source flow/clock_cells.tcl
-source $kit/setRC.tcl
-source $kit/dont_use.tcl
-source flow/routing_layers.tcl
+load_updated_kit
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-source flow/report.tcl
-
-proc report_electrical {stage} {
-  puts [format "ECO %s: %d slew, %d capacitance and %d fanout violations" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-}
-
-# Latest rising arrival of each clock at the slow corner over register and SRAM clock pins, read from the timer's
-# paths as the project's insertion-delay check reads them.
-proc report_insertion {stage} {
-  sta::worst_slack_cmd max
-  set pins [concat [all_registers -edge_triggered -clock_pins] [get_pins -quiet -filter "name == clk" \
-    -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *]]]
-  set latest [dict create]
-  foreach pin $pins {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] || $corner ne "slow"} continue
-      set time [expr {[$path arrival] * 1e12}]
-      if {![dict exists $latest $clock] || $time > [lindex [dict get $latest $clock] 0]} {
-        dict set latest $clock [list $time [get_full_name $pin]]
-      }
-    }
-    $paths finish
-  }
-  if {![dict size $latest]} {
-    error "eco: no propagated clock arrival at a register or SRAM"
-  }
-  dict for {clock entry} $latest {
-    puts [format "ECO %s: latest %s arrival %.1f ps at %s" $stage $clock {*}$entry]
-  }
-}
 
 # BEFORE
 # The frozen layout is extracted in a session of its own, since extraction rewrites the wires in memory and the
@@ -85,19 +20,6 @@ report_stage eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_electrical eco_before
 report_insertion eco_before
-
-# BANNED MASTERS
-set banned [dict create]
-set stream [open $kit/banned_cells.txt]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^([^#\s]\S*)\s+\S+} $line -> name]} {
-    dict set banned $name 1
-  }
-}
-close $stream
-if {![dict size $banned]} {
-  error "eco: $kit/banned_cells.txt names no cell"
-}
 
 # The resizer's own list holds both bars.
 tee -quiet -variable listing {report_dont_use}
@@ -332,43 +254,15 @@ dict for {name wire} $held {
 puts [format "ECO nets routed again: %d; nets with their frozen wires: %d" [dict size $rerouted] $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+
+# Kept wires beside the added and resized cells are routed again with them. The router runs in the next session, which
+# holds no timing data, since its passes take 43 to 47 GB.
 source flow/route_incremental.tcl
-route_incremental $build/reports/eco_drc.rpt
-puts "ECO route markers [detailed_route_num_drvs]"
-
-# FILL
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-set left {}
-foreach inst [$block getInsts] {
-  if {[dict exists $banned [[$inst getMaster] getName]]} {
-    lappend left "[$inst getName] [[$inst getMaster] getName]"
-  }
-}
-if {[llength $left]} {
-  error "eco: [llength $left] banned instances left, first: [join [lrange $left 0 9] {, }]"
-}
-
-# ECO VIEWS
-# Written before extraction, which would drop the router's patches. The database takes its name only once the
-# reports after the ECO have run.
-write_db $build/final/tsu_partial.odb
-write_def $build/final/tsu.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/final/tsu.v
-
-# AFTER
-set spef $build/reports/eco_after.spef
-source eco/extract.tcl
-report_stage eco_after
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_electrical eco_after
-report_insertion eco_after
-
+set cleared [clear_wires_near [concat $added $resized] 0.3]
 set frozen [dict size $masters]
-set changed [expr {[llength $added] + [llength $removed] + [llength $resized]}]
-puts [format "ECO cells: %d added, %d removed, %d resized (%d banned swapped), %d of %d frozen standard cells, %.2f%%" \
-  [llength $added] [llength $removed] [llength $resized] $swapped $changed $frozen [expr {100.0 * $changed / $frozen}]]
-file rename -force $build/final/tsu_partial.odb $build/final/tsu.odb
+set stream [open $build/reports/eco_cells.txt w]
+puts $stream [list added [llength $added] removed [llength $removed] resized [llength $resized] swapped $swapped \
+  frozen $frozen nets_to_route [expr {[dict size $rerouted] + [llength $cleared]}]]
+close $stream
+write_db $build/eco_placed.odb
+

@@ -21,8 +21,12 @@ foreach corner {slow fast} {
 }
 source flow/port_skew.tcl
 set early [early_port_registers]
+file delete $build/route_repair_placed.odb $build/reports/route_repair_nets.txt
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $early]} {
-  write_db $build/route_repaired.odb
+  set file [open $build/reports/route_repair_nets.txt w]
+  puts $file "nets_to_route 0"
+  close $file
+  write_db $build/route_repair_placed.odb
   exit
 }
 
@@ -113,7 +117,11 @@ puts [format "repair: %d cells added or resized, %d removed, %d nets routed agai
   [llength $changed] $removed [dict size $rerouted] $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
 
+# Kept wires beside the new and resized cells are routed again with them, and the router runs in a session of its own
+# that holds no timing data, since its passes take 43 to 47 GB.
 source flow/route_incremental.tcl
-route_incremental $build/reports/route_repair_drc.rpt
-puts "ROUTE REPAIR markers [detailed_route_num_drvs]"
-write_db $build/route_repaired.odb
+set cleared [clear_wires_near $changed 0.3]
+set file [open $build/reports/route_repair_nets.txt w]
+puts $file "nets_to_route [expr {[dict size $rerouted] + [llength $cleared]}]"
+close $file
+write_db $build/route_repair_placed.odb
