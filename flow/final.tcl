@@ -4,9 +4,12 @@ restrict_cells
 source flow/clock_cells.tcl
 
 # FILL
-# Every row gap gets a decap or a filler, so the wells and rails run unbroken.
+# Every row gap gets a decap or a filler, so the wells and rails run unbroken. A gap beside an SLVT clock buffer takes
+# the SLVT library's decaps and fillers, whose implant matches (DPL-0050 stopped r12's final stage without them).
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
