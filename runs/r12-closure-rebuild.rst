@@ -158,9 +158,84 @@ retries                  two nets lost their wires and the route restarted from 
                          pass; a third DRT-1231 followed, and the stage was stopped
 =======================  ===============================================================
 
-177 rerouted nets cannot account for 2,903 markers, almost all metal spacing on M1 and M2, on a layout that the router
-had left with none. The router reads the kept wires back from the database with pin access computed afresh, and the
-markers sit where the old wires meet the pins. The ECO routes the same way, so this is open for both. The next trial is
-the router alone on the unchanged routed database, which separates the router's reading of kept wires from this
-stage's detaching and attaching them. Repair before detailed routing with a hold margin that covers the 26 ps between
-global-route and routed hold (+7.9 against -18.0 ps) would leave this stage nothing to route.
+Route repair: second attempt and cause
+--------------------------------------
+
+At commit d3ee062 the repair and the route ran in separate sessions, and every signal net with a wire on M1 to M3
+within 0.3 um of a new or resized cell lost its wires too (1,006 nets, 1,183 to route in all). The repair was the same
+as in the first attempt: 84 hold buffers, 3 slew buffers and the port register's clock buffer added, one scan flop
+resized, 89 cells placed again. (The repair's log says 9 hold buffers; the database holds 84 new ``hold`` cells.)
+
+=======================  ============================  ============================
+Step                     first attempt (177 nets)      second attempt (1,183 nets)
+=======================  ============================  ============================
+first pass               53 min, 2,903 markers         60 min, 5,895 markers
+second pass              2,659 markers                 56 min, 2,854 markers
+M1 / M2 spacing after    1,181 / 1,467                 1,181 / 1,465
+the second pass
+third pass               DRT-1231                      DRT-1231 on the same two pins, 4 min in
+=======================  ============================  ============================
+
+The second attempt was stopped in its restart. Clearing more nets added markers and took none away, and the M1 and
+M2 spacing markers stayed at the same count whatever nets were routed. The router's marker report after the second
+pass (written to a stray file name through a quoting slip in the stage, since fixed) names the nets: 1,052 of the M1
+markers and 1,462 of the M2 ones involve nets only, no cell, the M2 ones mostly a net against VSS. Of the 859 nets
+named in spacing markers, some 630 are clock nets that carry the tree builder's non-default rules (``CTS_NDR_*``), and
+the fifteen with the most markers are all clock nets. Those rules ask for double spacing on every layer, 36 nm on M1 to
+M3 where the clock's only shapes are the vias down to its pins; the trunk's own rule keeps M1 to M3 at the layer's
+spacing. The router drew these vias and left no marker, but read back as kept wires they are checked against the
+rule's double spacing, and in its first three passes the router routes only nets without wires, so nothing can move
+them. The sign-off routing check holds non-default-rule nets to the LEF's spacing and finds no violation in the same
+layout.
+
+The stage now reports the routed misses and passes the layout on as it is (commit 00a5279). An incremental route
+that first sets the clock rules' M1 to M3 spacing to the layers' own is on trial.
+
+
+Sign-off run of the routed layout
+---------------------------------
+
+``make final`` first stopped on DPL-0050: the gaps beside the trunk's SLVT buffers need SLVT fillers, which the final
+stage and the ECO now also place (commit 3b4d9c1). ``signoff run signoff/tsu.toml -j 8 --record`` on that final
+database and GDS, commit 3b4d9c1, took 30 minutes::
+
+    SIGNOFF FAIL tsu (not signed off): 20 passed; failed: rtl, ir, slack, electrical, sdc, constrained,
+    exceptions; open: clocks
+
+rtl, ir, sdc and the port buffers failed only because the pending list still held r09's rows for them, which now
+match nothing: each passes on its own. The figures:
+
+==============================  ===========================================  ==================
+Item                            r12, routed as is                            r09
+==============================  ===========================================  ==================
+setup at SS, func               +78.1 ps                                     +111.7 ps
+hold, func, FF / TT             -18.0 ps (10 endpoints) / -3.6 ps (1)        -5.45 ps (8)
+hold, shift, SS / TT / FF       -51.3 / -52.9 / -56.5 ps, from scan_in[10]   -5.45 ps (8)
+static IR drop, worst rail      2.42% (15.2 mV), passes                      6.54%
+clock slew at TT                140.0 ps on 66 pins (limit 60)               77.7 ps on 32
+mean clock latency at SS        242.1 ps                                     276.2 ps
+port-register skew              54.5 ps (limit 62.5)                         51.3 ps
+slew misses                     4 pins, worst 381.4 ps                       10 pins
+port buffers                    pass                                         20 ports without
+netlist against RTL (rtl)       passes                                       failed
+DRC                             0 beyond the stock markers                   0
+power at SS on the workload     84.42 mW                                     84.89 mW
+wire                            840,482 um                                   840,300 um
+mutants                         90.0%, control 80.0%                         27 of 30, 16 of 20
+==============================  ===========================================  ==================
+
+Besides hold and slew, the scan ports fail two checks in func. With no delay on them, as the specification gives
+them no budget there, ``constrained`` finds 16 inputs and 16 outputs without one, and the two false paths that were
+meant to state it match no path (``exceptions``), since case analysis on ``scan_en`` already cuts the scan inputs.
+``signoff/pending`` lists every miss with its figure and cause.
+
+The flow's own final report (``flow/final.tcl``: extraction with the kit's via resistance, each corner's SPEF read
+back) reads setup +78.1 ps at the slow corner and hold -18.0 ps at the fast one, where sign-off reads +78.097 ps (func,
+SS) and -17.988 ps (func, FF): the flow now times the routed layout as sign-off does. r09's flow report, extracted
+without via resistance, read +261.7 and -42.1 ps against sign-off's +111.7 and -5.45 ps.
+
+Own checks on the same database: ``scripts/insertion_delay.tcl`` on the sign-off run's slow-corner SPEF reads a latest
+``clk`` arrival of 325.2 ps, within the 350 ps cap and 5.2 ps over the 320 ps target at freeze (r09: 352.9 ps); port
+registers span 202.7 to 300.3 ps. The floorplan check, the banned-cell check (0) and the SLVT share (102 of 108,698
+cells, 0.09%) pass. The scan shift simulation was stopped before its end to free memory for the routing trial, so it
+has no figure for r12.

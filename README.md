@@ -12,25 +12,22 @@ Final layout of run r09, flops by unit: lanes 0 to 3 in blue, orange, green and 
 AXI master cyan, registers olive (other cells grey, macros hatched).
 
 **The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
-16 scan chains, its clock tree is built from the `clk` pin, and it is routed with no marker and streamed to GDS. The whole
-sign-off run of r09 ends in `SIGNOFF FAIL`: 22 checks pass, and rtl, ir, slack, clocks, electrical and sdc fail. Each
-failing item is listed in `signoff/pending` with its figure, and the table below gives the main ones. A second run with
-that list reads `SIGNOFF OPEN`, with 23 checks passed, the record of `runs/signoff.csv` among them. The figures below are
-r09's; nothing later is signed off.
+16 scan chains, its clock tree is built from the `clk` pin, and run r12 is routed with no marker and streamed to GDS.
+Its whole sign-off run ends in `SIGNOFF FAIL` (20 checks pass). What fails is hold (-18.0 ps at FF in func on 10
+endpoints, -56.5 ps in shift from `scan_in[10]`), 4 slew misses, clock slew at TT (140.0 ps on 66 pins against 60),
+and the scan ports in func, which have neither a port budget nor an exception that matches a path (`constrained`,
+`exceptions`). Static IR drop (2.42%), the netlist against the RTL, the constraints and the port buffers, which failed
+in r09, now pass; rtl, ir and sdc show as failed in that run only because the pending list still held r09's rows.
+Each miss is listed in `signoff/pending` with its figure and cause, and the table below gives the main figures.
 
-Run r11 carried every closure fix (names kept through synthesis, the frozen outline as fixed figures, scan-port
-constraints, port buffers after stitching, a denser grid with a bump-pad feed model, cloned lane gates with an SLVT
-trunk, and a repair stage on the routed, extracted database), but its detailed routing did not end: after five passes
-719 markers were left, where r09 had 2. Run r12 rebuilt the same flow from synthesis with r09's M7 straps and more
-room on M2 and M3 in global route. Its first two routing passes took 43 and 58 minutes, and its markers stayed just as
-r11's had: 544 of the 682 left after the fifth pass were 'Rect Only' on the double-width clock trunk, since every
-routing layer takes rectangles only. Detailed routing now draws the trunk at the default width with double spacing,
-and r12 then routed with no marker in 3 h 24 min (`runs/r12-closure-rebuild.rst`). Routed and extracted, it reads setup +78.1 ps and hold -18.0 ps at FF on 88 endpoints. The repair stage's incremental route of 177 nets did not converge (2,903 markers after its first pass and 5,318 after its second, mostly M1 and M2 spacing, then DRT-1231 stops) and was stopped, so r12 has no final database and no sign-off run. The
-repair stage now also puts a clock buffer in front of any port register more than 50 ps before the mean clock
-arrival, since sign-off holds them within 62.5 ps; at r12's tree stage one register stood 56.8 ps early. That step has run
-on the tree-stage database only, not yet on a routed one.
+These misses were to be repaired on the routed, extracted layout, but the incremental route of that repair did not
+converge in two attempts (`runs/r12-closure-rebuild.rst`). The cause is found: the tree builder's non-default rules
+ask for double spacing on M1 to M3 too, and the router checks the kept clock nets' pin vias against it once it reads
+them back, leaving some 2,650 M1 and M2 markers that its first passes cannot move. The repair stage therefore now
+passes the routed layout on as it is. An incremental route that first sets those rules' M1 to M3 spacing to the
+layers' own is on trial; the kit-update ECO routes the same way and has not run on `tsu` yet.
 
-`make signoff` now runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
+`make signoff` runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
 ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
 design only, and no ECO figure of `tsu` exists yet.
 
@@ -44,35 +41,35 @@ finding or a failing test. The outline is fixed with it: the die is 282.906 x 20
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 22 checks passed, 6 failed (open in signoff/pending) | r09, `signoff run signoff/tsu.toml` |
-| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r09 sign-off (test=workload) |
-| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +111.7 ps at SS in func, extracted | r09 sign-off |
-| Hold | 8 ps uncertainty, at FF | **-5.45 ps on 8 of 52,140 endpoints, missed** | r09 sign-off |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | **352.9 ps, missed**; SRAMs 346.9 ps, mean arrival 276.2 ps | r09, `scripts/insertion_delay.tcl` on the sign-off SPEF |
-| Skew at the port registers | within 5% of the period of the mean | 51.3 ps at SS (limit 62.5 ps) | r09 sign-off |
-| Clock slew | <= 60 ps at TT | **77.7 ps on 32 of 24,994 clock pins, missed** | r09 sign-off |
-| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | **10 pins over 320 ps; 20 ports without a buffer, missed** | r09 sign-off |
-| Static IR drop | <= 3% per rail | **6.54% on VDD, 5.77% on VSS, missed** | r09 sign-off |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers, 0 DRC violations beyond the stock ones, LVS clean | r09 sign-off |
-| Power | reported | 84.89 mW at SS on the workload, 62.62 mW of it in the SRAMs | r09 sign-off |
-| SLVT share | <= 25% of cells | 0% (LVT only) | r09, `scripts/slvt_share.py` |
-| Cells banned by the kit update | 0 at every stage | 0 | r09, `scripts/banned_cells.py` |
-| Outline | rectangle 1.4:1 at 52% | 280.746 x 200.610 um core, 1.3995, 52.0%; fixed at RTL freeze | r05 floorplan, r09 goals |
-| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r09, `scripts/check_floorplan.tcl` |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 840,300 um of wire | r09 sign-off |
-| Netlist against RTL | proved equal | **rtl fails on register names after synthesis's memory passes**; equiv with the synthesized netlist passes | r09 sign-off |
-| Scan | 16 chains, shifted through | 16 chains pass on the final netlist, 1,660 or 1,661 flops on `clk`, 82 on `pclk` | r09, `tests/scan_shift` |
+| Sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 20 checks passed; slack, electrical, constrained and exceptions fail, clocks open (misses in signoff/pending) | r12, `signoff run signoff/tsu.toml` |
+| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r12 sign-off (test=workload) |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.1 ps at SS in func, extracted | r12 sign-off |
+| Hold | 8 ps uncertainty, at FF | **-18.0 ps on 10 endpoints in func; -56.5 ps in shift from `scan_in[10]`, missed** | r12 sign-off |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 325.2 ps: **under the cap, 5.2 ps over the freeze target**; mean arrival at the registers 242.1 ps | r12, `scripts/insertion_delay.tcl` on the sign-off SPEF |
+| Skew at the port registers | within 5% of the period of the mean | 54.5 ps at SS (limit 62.5 ps) | r12 sign-off |
+| Clock slew | <= 60 ps at TT | **140.0 ps on 66 of 24,952 clock pins, missed** | r12 sign-off |
+| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | **4 pins over 320 ps (worst 381.4 ps), missed**; every port buffered | r12 sign-off |
+| Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | r12 sign-off |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers, 0 DRC violations beyond the 83,363 stock ones, LVS clean | r12 sign-off |
+| Power | reported | 84.42 mW at SS on the workload, 62.63 mW of it in the SRAMs | r12 sign-off |
+| SLVT share | <= 25% of cells | 0.09% (102 SLVT clock buffers of 108,698 cells) | r12, `scripts/slvt_share.py` |
+| Cells banned by the kit update | 0 at every stage | 0 | r12, `scripts/banned_cells.py` |
+| Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | r12 sign-off |
+| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r12, `scripts/check_floorplan.tcl` on the final database |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 840,482 um of wire | r12 sign-off |
+| Netlist against RTL | proved equal | rtl and equiv pass (56 of 77,594 compare points on 20,000 random cycles) | r12 sign-off |
+| Scan | 16 chains, shifted through | 16 chains pass on r09's final netlist; not yet run on r12's | r09, `tests/scan_shift` |
 | Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples | `make xprop` |
-| Size | about 50,000 cells planned | 90,443 logic cells at four lanes; planned size corrected in the specification | r03 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r09 sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r09 sign-off |
+| Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | r12 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | r12 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r12 sign-off |
 
-Run r09 built its layout with the flow of commit 7c03d62 and was signed off at commit 3ae3277 (SIGNOFF OPEN with the
-pending list at 42c46ae); r05's floorplan is from b27acb2 and r03's synthesis from d8944aa. The bench, mutant and
-coverage rows are r09's sign-off run, and the reset-state row is `make xprop`, which CI runs at every commit. No figure
-of r11 or later is signed off yet.
+Run r12 built its layout through global routing with the flow of commit 3e8705d and routed it at commit 155fcdf; its final stage and sign-off run
+are at commit 3b4d9c1 (SIGNOFF FAIL, recorded in `runs/signoff.csv`); its layout is routed as the router left it,
+without post-route repair. r09's figures are in `runs/r09-placed-trunk-and-routing.rst`. The reset-state row is
+`make xprop`, which CI runs at every commit.
 
-Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r09 in
+Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r12 in
 `runs/signoff.csv`.
 
 ## Known weaknesses
@@ -116,22 +113,21 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
 - The metastability that the second `pclk` stage guards against cannot show in RTL simulation.
 - The egress packer and skid buffer sit in the east strip (median x 273 to 275 um of 280.7), and the lane FIFOs of egress
   between the lanes (median x 180 um), as the specification now gives them (run r11).
-- The flow's own final report of r09 extracted without via resistance and read setup and hold far from sign-off's
-  (setup +261.7 ps, hold -42.1 ps, where sign-off reads +111.7 and -5.45 ps). The flow now gives every cut layer its
-  resistance before extraction, but no routed run has yet compared the two.
-- CI takes about 40 minutes against its 20-minute aim (`runs/ci-time.rst`). Global placement now stops after its first
-  routability pass, but 19.5 of its 26.8 minutes go to the electrical repair inside the placer's timing-driven pass,
-  and the early sign-off run on the placed database adds 5 minutes after it.
+- The flow's own final report now extracts with the kit's via resistance and reads each corner's SPEF, and on r12 it
+  agrees with sign-off: setup +78.1 ps at SS and hold -18.0 ps at FF in both (r09's flow report read +261.7 and
+  -42.1 ps against sign-off's +111.7 and -5.45). Global-route estimates still read hold 26 ps better than the routed,
+  extracted layout (+7.9 against -18.0 ps), and the flow's repair at global route keeps a margin of only 10 ps.
+- CI took 1,427 s and 1,644 s in its last two passing runs, against its 20-minute aim (`runs/ci-time.rst`). Most of it
+  is the electrical repair inside the placer's timing-driven pass and the early sign-off run after it.
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
   opens.
-- The insertion figure from placement estimates (353.9 ps) and the one from the routed layout with sign-off's extraction
-  (352.9 ps) agree, but an extraction of the same layout without via resistance read 237.0 ps.
-- Detailed routing took 2 hours 22 minutes in r09 at a peak of 37.9 GB, and r12's first five passes 3 hours 10
-  minutes at up to 42.6 GB, so two runs cannot share the machine, and a whole `make signoff` with the ECO may not fit
-  in one working day. r11's and r12's slow tails were 'Rect Only' markers on the double-width trunk; whether drawing it
-  at the default width ends the route as quickly as r09's is not yet seen.
+- Insertion delay reads 325.2 ps on r12's routed layout, under the 350 ps cap but 5.2 ps over the 320 ps target at
+  freeze that was to leave room for the kit update's wire capacitance; the ECO's figure will show what is left.
+- Detailed routing of r12 took 3 h 24 min at a peak of 43.0 GB, and every pass of an incremental route covers the
+  whole die in about 50 minutes at 40 to 42 GB, so two routes cannot share the machine, and a whole `make signoff`
+  with the ECO may not fit in one working day.
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
