@@ -31,7 +31,8 @@ $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl co
 $(eval $(call stamp,cts,flow/cts.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route,flow/detail_route.tcl))
-$(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
 $(eval $(call stamp,final,flow/final.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
@@ -93,11 +94,14 @@ ROUTE_CORES := 8
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
 	openroad -threads $(ROUTE_CORES) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 
-# The routed database is extracted in a session of its own, and the misses left are reported. The routed layout goes on
-# to the final stage as it is, since an incremental route after repair did not converge (flow/route_repair.tcl).
-$(BUILD)/route_repaired.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
+# The routed database is extracted in a session of its own. Any setup, hold or electrical miss left is then repaired on
+# those parasitics, and only the nets it touches are routed again.
+$(BUILD)/route_repair_placed.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
 	$(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/route_extract.log
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
+
+$(BUILD)/route_repaired.odb: $(BUILD)/route_repair_placed.odb $(STAMPS)/route_repair_route.sha
+	openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_repair_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log
 
 $(BUILD)/final/tsu.odb: $(BUILD)/route_repaired.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -255,14 +255,11 @@ puts [format "ECO nets routed again: %d; nets with their frozen wires: %d" [dict
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 
-# Kept wires beside the added and resized cells are routed again with them. The router runs in the next session, which
-# holds no timing data, since its passes take 43 to 47 GB.
-source flow/route_incremental.tcl
-set cleared [clear_wires_near [concat $added $resized] 0.3]
+# The router runs in the next session, which holds no timing data, since its passes take 43 to 47 GB.
 set frozen [dict size $masters]
 set stream [open $build/reports/eco_cells.txt w]
 puts $stream [list added [llength $added] removed [llength $removed] resized [llength $resized] swapped $swapped \
-  frozen $frozen nets_to_route [expr {[dict size $rerouted] + [llength $cleared]}]]
+  frozen $frozen nets_to_route [dict size $rerouted]]
 close $stream
 write_db $build/eco_placed.odb
 

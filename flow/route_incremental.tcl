@@ -6,9 +6,10 @@
 # written beside the report.
 proc route_incremental {drc_report} {
   set block [ord::get_db_block]
+  relax_clock_pin_spacing
   for {set round 1} {$round <= 5} {incr round} {
     set output ""
-    if {![catch {tee -variable output {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1}} message]} {
+    if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]} message]} {
       return
     }
     if {$message ne "DRT-1231"} {
@@ -39,76 +40,28 @@ proc route_incremental {drc_report} {
   error "route_incremental: the router still stops on a pin without an access point after five rounds"
 }
 
-# KEPT WIRES BESIDE NEW CELLS
-# In its first three passes the router routes only the nets that have no wires and treats every kept wire as fixed.
-# A kept wire on M1 to M3 that a new or moved cell now lies under, or whose pin via sits beside one, therefore stays
-# in conflict with that cell's pins and access vias until the fourth pass, and each pass covers the whole die. In r12's
-# route repair, 89 new and resized cells left 2,903 markers after the first pass (1,181 M1 and 1,473 M2 spacing) and
-# 2,659 after the second. Each signal net with a wire or via on M1 to M3 within halo_um of such a cell therefore loses
-# its wires too, keeps its guide, and is routed with the changed nets. Clock nets keep theirs. Returns the nets cleared.
-proc clear_wires_near {insts halo_um} {
+
+# CLOCK RULES ON THE PIN LAYERS
+# The tree's non-default rules (CTS_NDR_*) ask for double spacing on every layer, M1 to M3 included, where a clock
+# net's only shapes are the vias down to its pins. The router draws those vias at the layers' own spacing, and the
+# routed layout had no marker, but read back as kept wires the same vias are checked against double spacing: in r12's
+# route repair, 1,181 M1 and 1,462 M2 spacing markers on the clock nets of those rules and the VSS rails, in both
+# attempts and whatever nets were routed, kept through the passes that route only nets without wires. The rules'
+# spacing on M1 to M3 therefore falls to each layer's own before an incremental route, as the trunk's rule already has
+# it; M4 to M7, where the clock routes, keep their double spacing. With them so, the route repair's first pass left 249
+# markers, none on M1, against 2,903 without (run r12, 177 nets routed again).
+proc relax_clock_pin_spacing {} {
   set block [ord::get_db_block]
-  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
-  set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
-  set boxes [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $halo}]]
-    lassign $area x0 y0 x1 y1
-    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-        dict lappend boxes $i,$j $area
-      }
+  set tech [[ord::get_db] getTech]
+  set relaxed 0
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer_name {M1 M2 M3} {
+      set layer [$tech findLayer $layer_name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} continue
+      $layer_rule setSpacing [$layer getSpacing]
+      incr relaxed
     }
   }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set cleared {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    set near 0
-    $paths begin $wire
-    while {!$near && [$paths getNextPath $path]} {
-      while {!$near && [$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set level [[$via getBottomLayer] getRoutingLevel]
-          if {$level < 1 || $level > 2} continue
-        } else {
-          set level [[$shape getTechLayer] getRoutingLevel]
-          if {$level < 1 || $level > 3} continue
-        }
-        set x0 [$shape xMin]
-        set y0 [$shape yMin]
-        set x1 [$shape xMax]
-        set y1 [$shape yMax]
-        for {set i [expr {$x0 / $bucket}]} {!$near && $i <= $x1 / $bucket} {incr i} {
-          for {set j [expr {$y0 / $bucket}]} {!$near && $j <= $y1 / $bucket} {incr j} {
-            if {![dict exists $boxes $i,$j]} continue
-            foreach area [dict get $boxes $i,$j] {
-              lassign $area a0 b0 a1 b1
-              if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
-                set near 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$near} {
-      lappend cleared [$net getName]
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts [format "ROUTE %d signal nets within %.2f um of %d new or moved cells lose their wires" [llength $cleared] \
-    $halo_um [llength $insts]]
-  return $cleared
+  puts "ROUTE clock rules: spacing of $relaxed layer rules on M1 to M3 set to the layers' own"
 }

@@ -6,26 +6,119 @@ source flow/routing_layers.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tsu.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # MISSES AFTER ROUTING
-# The extraction session wrote the SPEF and the worst figures. The routed layout goes on to the final stage as it is,
-# and its misses, with the port registers outside their window, are printed here for the run record and sign-off.
-#
-# This stage no longer repairs them. Its incremental route did not converge on r12 in two attempts: after repair added
-# 88 cells and resized one, the router's first passes, which route only nets without wires, left 2,903 markers with
-# 177 nets routed again, and 5,895 with 1,183 (the kept nets beside the new cells too); in both, 1,181 M1 and about
-# 1,470 M2 spacing markers stayed through the second pass whatever nets were routed, and both stopped in the third pass
-# with DRT-1231 on the same two scan pins, whose retry starts the route again from pin access. Each pass covers the
-# whole die in about 50 minutes. The misses are for repair before detailed routing, with a hold margin that covers the
-# gap between global-route and routed hold.
+# The extraction session wrote the SPEF and the worst figures. Unchanged nets keep the extracted parasitics and new ones
+# are estimated from placement. A clean layout, with its port registers in their window, goes on as it is.
 set file [open $build/reports/routed_misses.txt]
 lassign [read $file] - setup - hold - electrical
 close $file
 puts "routed: setup $setup ps, hold $hold ps, $electrical electrical misses"
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
 source flow/port_skew.tcl
 set early [early_port_registers]
-puts "routed: [llength $early] port registers more than $port_window_ps ps before the mean clock arrival"
-write_db $build/route_repaired.odb
+file delete $build/route_repair_placed.odb $build/reports/route_repair_nets.txt
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $early]} {
+  set file [open $build/reports/route_repair_nets.txt w]
+  puts $file "nets_to_route 0"
+  close $file
+  write_db $build/route_repair_placed.odb
+  exit
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+# Early port registers get their clock buffers first, so that hold repair sees their later clock. Only new and resized
+# cells may move, so every placed cell is locked while the new ones are legalized. Nets that gained, lost or moved a pin
+# lose their wires and are routed again; the rest keep theirs.
+set masters [dict create]
+set cell_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set cell_nets [$inst getName] $nets
+}
+
+# The resizer stops (RSZ-0074) where it reads a routed net as a global route that misses a pin, so every signal net's
+# wires are detached while the netlist changes, and given back afterwards to each net whose pins stayed as they were.
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  $wire detach
+  dict set held [$net getName] $wire
+}
+puts "repair: [dict size $held] signal nets with their wires held aside"
+global_route -start_incremental
+set port_delays [delay_port_registers $early]
+puts "repair: [llength $port_delays] port registers behind a clock buffer"
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets of added, resized and removed cells are routed again; every other net gets its wires back.
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+set removed 0
+dict for {name nets} $cell_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach net_name $nets {
+      dict set rerouted $net_name 1
+    }
+  }
+}
+set restored 0
+dict for {name wire} $held {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $rerouted $name] || [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
+    incr restored
+  }
+}
+puts [format "repair: %d cells added or resized, %d removed, %d nets routed again, %d keep their wires" \
+  [llength $changed] $removed [dict size $rerouted] $restored]
+global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
+
+# The router runs in a session of its own that holds no timing data, since its passes take 43 to 47 GB.
+set file [open $build/reports/route_repair_nets.txt w]
+puts $file "nets_to_route [dict size $rerouted]"
+close $file
+write_db $build/route_repair_placed.odb
