@@ -6,9 +6,9 @@ tiles to the fragment front end in arrival order. Tiles of more than 256 entries
 256-bit AXI4 master and merge them back. The block is one flat level, `tsu`, on ASAP7 at 800 MHz, with 17 SRAM macros and
 an APB register port on its own 100 MHz clock.
 
-![Final layout of tsu, run r09](runs/r09-routed.png)
+![Final layout of tsu, run r12](runs/r12-routed.png)
 
-Final layout of run r09, flops by unit: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink,
+Final layout of run r12 as routed (commit 3b4d9c1), flops by unit: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink,
 AXI master cyan, registers olive (other cells grey, macros hatched).
 
 **The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
