@@ -188,8 +188,14 @@ rule's double spacing, and in its first three passes the router routes only nets
 them. The sign-off routing check holds non-default-rule nets to the LEF's spacing and finds no violation in the same
 layout.
 
-The stage now reports the routed misses and passes the layout on as it is (commit 00a5279). An incremental route
-that first sets the clock rules' M1 to M3 spacing to the layers' own is on trial.
+The stage then reported the routed misses and passed the layout on as it was (commit 00a5279), and the sign-off run
+below is of that layout.
+
+Third attempt, in a separate checkout on a copy of the routed database: the same repair (89 cells, 177 nets routed
+again, no kept wires cleared), and before the route every non-default rule's spacing on M1 to M3 set to the layer's
+own (993 layer rules). The first pass took 45 minutes and left 249 markers, none on M1 (shorts 42 on M2 and 84 on M3,
+end-of-line keep-out 30 and 24, the rest spacing, recheck and cut spacing), against 2,903 and 5,895 in the first two
+attempts. This is in the flow from commit e378e53.
 
 
 Sign-off run of the routed layout
