@@ -195,7 +195,19 @@ Third attempt, in a separate checkout on a copy of the routed database: the same
 again, no kept wires cleared), and before the route every non-default rule's spacing on M1 to M3 set to the layer's
 own (993 layer rules). The first pass took 45 minutes and left 249 markers, none on M1 (shorts 42 on M2 and 84 on M3,
 end-of-line keep-out 30 and 24, the rest spacing, recheck and cut spacing), against 2,903 and 5,895 in the first two
-attempts. This is in the flow from commit e378e53.
+attempts. This is in the flow from commit e378e53. The route then converged with no DRT-1231:
+
+=======================  ===============================================================
+Step                     third attempt
+=======================  ===============================================================
+pin access               8 min
+first pass               45 min, 249 markers
+second pass              48 min, 10 markers (shorts and recheck on M2 to M4)
+third to sixth passes    49 s, 18 s, 7 s and 2 min: 7, 2, 2 and 0 markers
+whole route              1 h 36 min, peak 42.5 GB; 840,606 um of wire, 1,191,065 vias
+=======================  ===============================================================
+
+The separate checkout's flow files equal commit e378e53's but for one comment line in ``flow/route_incremental.tcl``.
 
 
 Sign-off run of the routed layout

@@ -20,12 +20,13 @@ and the scan ports in func, which have neither a port budget nor an exception th
 in r09, now pass; rtl, ir and sdc show as failed in that run only because the pending list still held r09's rows.
 Each miss is listed in `signoff/pending` with its figure and cause, and the table below gives the main figures.
 
-These misses were to be repaired on the routed, extracted layout, but the incremental route of that repair did not
-converge in two attempts (`runs/r12-closure-rebuild.rst`). The cause is found: the tree builder's non-default rules
+These misses are repaired on the routed, extracted layout, but the incremental route of that repair did not converge
+in its first two attempts (`runs/r12-closure-rebuild.rst`). The cause was found: the tree builder's non-default rules
 ask for double spacing on M1 to M3 too, and the router checks the kept clock nets' pin vias against it once it reads
-them back, leaving some 2,650 M1 and M2 markers that its first passes cannot move. The repair stage therefore now
-passes the routed layout on as it is. An incremental route that first sets those rules' M1 to M3 spacing to the
-layers' own is on trial; the kit-update ECO routes the same way and has not run on `tsu` yet.
+them back, which left some 2,650 M1 and M2 markers that its first passes could not move. With those rules set to the
+layers' own spacing on M1 to M3 before the route (commit e378e53), the repair's 177 nets routed to no marker in
+1 h 36 min. That repaired layout has not been through sign-off yet. The kit-update ECO routes the same way and has not
+run on `tsu` yet.
 
 `make signoff` runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
 ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
