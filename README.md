@@ -25,7 +25,8 @@ in its first two attempts (`runs/r12-closure-rebuild.rst`). The cause was found:
 ask for double spacing on M1 to M3 too, and the router checks the kept clock nets' pin vias against it once it reads
 them back, which left some 2,650 M1 and M2 markers that its first passes could not move. With those rules set to the
 layers' own spacing on M1 to M3 before the route (commit e378e53), the repair's 177 nets routed to no marker in
-1 h 36 min. That repaired layout has not been through sign-off yet. The kit-update ECO routes the same way and has not
+1 h 36 min, and the flow's final report of that layout reads setup +78.1 ps at SS and no hold miss at FF in func.
+Its sign-off run has not ended yet. The kit-update ECO routes the same way and has not
 run on `tsu` yet.
 
 `make signoff` runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
