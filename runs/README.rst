@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record here. Figures come from the flow's stage reports; WNS and TNS are setup at the
 slow corner and hold at the fast one, with ideal clocks before the clock tree. The last row is the sign-off run's, on its
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
-shift mode's; in func it is -18.0 ps at FF.
+shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair.
 
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
@@ -26,7 +26,8 @@ r11  cloned gates, SLVT trunk, repaired     cts     +53.3   0.0     +9.3     n/a
 r11  global route, repaired                 grt     +53.0   0.0     +10.0    0         n/a  17,554        55.7%
 r12  rebuilt, r09's M7 straps, tree stage   cts     +61.9   0.0     +9.6     n/a       n/a  17,535        55.6%
 r12  global route, repaired                 grt     +57.8   0.0     +7.9     0         n/a  17,606        55.8%
-r12  detailed route, sign-off run           final   +78.1   0.0     -56.5    0         0    17,606        55.8%
+r12  detailed route, sign-off run, as is    final   +78.1   0.0     -56.5    0         0    17,606        55.8%
+r12  route repair, sign-off run             final   +78.1   0.0     -56.5    0         0    17,612        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:

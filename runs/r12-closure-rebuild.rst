@@ -257,3 +257,33 @@ Own checks on the same database: ``scripts/insertion_delay.tcl`` on the sign-off
 registers span 202.7 to 300.3 ps. The floorplan check, the banned-cell check (0) and the SLVT share (102 of 108,698
 cells, 0.09%) pass. The scan shift simulation was stopped before its end to free memory for the routing trial, so it
 has no figure for r12.
+
+
+Sign-off run after route repair
+-------------------------------
+
+``make final`` and ``make gds`` on the repaired database, then ``signoff run signoff/tsu.toml -j 12 --record`` in the
+same separate checkout (26 minutes; its lock check reads N/A there, since that checkout has no locked limits beside
+it)::
+
+    SIGNOFF FAIL tsu (not signed off): 22 passed; failed: slack, electrical; open: clocks, constrained, exceptions
+
+=========================  ================================  ================================
+Item                       after route repair                as routed
+=========================  ================================  ================================
+setup at SS, func          +78.1 ps                          +78.1 ps
+hold, func, FF / TT        +0.03 ps / +14.3 ps               -18.0 ps / -3.6 ps
+hold, shift, FF            -56.5 ps on 3 endpoints           -56.5 ps on 13
+slew misses                none                              4 pins, worst 381.4 ps
+clock slew at TT           140.0 ps on 66 pins               140.0 ps on 66 pins
+port-register skew         48.6 ps                           54.5 ps
+insertion delay            325.1 ps                          325.2 ps
+static IR drop             2.42%                             2.42%
+DRC, LVS                   0 beyond stock, clean             0 beyond stock, clean
+wire                       840,607 um                        840,482 um
+=========================  ================================  ================================
+
+slack and electrical failed in this run only on pending rows that the repair cleared (hold in func, the slew pins);
+the other slack items are the shift-mode hold from ``scan_in[10]``, which is pending. The pending list committed
+with this record holds only what is left; the run has not been repeated with it. The flow's final report of the
+repaired layout reads setup +78.1 ps and no hold miss at FF in func, as sign-off does.

@@ -12,22 +12,20 @@ Final layout of run r12 as routed (commit 3b4d9c1), flops by unit: lanes 0 to 3 
 AXI master cyan, registers olive (other cells grey, macros hatched).
 
 **The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
-16 scan chains, its clock tree is built from the `clk` pin, and run r12 is routed with no marker and streamed to GDS.
-Its whole sign-off run ends in `SIGNOFF FAIL` (20 checks pass). What fails is hold (-18.0 ps at FF in func on 10
-endpoints, -56.5 ps in shift from `scan_in[10]`), 4 slew misses, clock slew at TT (140.0 ps on 66 pins against 60),
-and the scan ports in func, which have neither a port budget nor an exception that matches a path (`constrained`,
-`exceptions`). Static IR drop (2.42%), the netlist against the RTL, the constraints and the port buffers, which failed
-in r09, now pass; rtl, ir and sdc show as failed in that run only because the pending list still held r09's rows.
-Each miss is listed in `signoff/pending` with its figure and cause, and the table below gives the main figures.
+16 scan chains, its clock tree is built from the `clk` pin, and run r12 is routed with no marker, repaired on its
+extracted parasitics, routed again with no marker and streamed to GDS. Its whole sign-off run ends in `SIGNOFF FAIL`
+with 22 checks passed. Hold in func, the slew limits, static IR drop (2.42%), the netlist against the RTL, the
+constraints and the port buffers now pass. Still missed: hold in shift from `scan_in[10]` (-56.5 ps at FF on 3
+endpoints), clock slew at TT (140.0 ps on 66 pins against 60), and the scan ports in func, which have neither a port
+budget nor an exception that matches a path (`constrained`, `exceptions`). slack and electrical show as failed in that
+run only because the pending list then still held rows that the repair cleared; with the list of this commit every miss
+left is on it. Each miss is in `signoff/pending` with its figure and cause.
 
-These misses are repaired on the routed, extracted layout, but the incremental route of that repair did not converge
-in its first two attempts (`runs/r12-closure-rebuild.rst`). The cause was found: the tree builder's non-default rules
-ask for double spacing on M1 to M3 too, and the router checks the kept clock nets' pin vias against it once it reads
-them back, which left some 2,650 M1 and M2 markers that its first passes could not move. With those rules set to the
-layers' own spacing on M1 to M3 before the route (commit e378e53), the repair's 177 nets routed to no marker in
-1 h 36 min, and the flow's final report of that layout reads setup +78.1 ps at SS and no hold miss at FF in func.
-Its sign-off run has not ended yet. The kit-update ECO routes the same way and has not
-run on `tsu` yet.
+The repair's incremental route did not converge in its first two attempts (`runs/r12-closure-rebuild.rst`). The cause
+was found: the tree builder's non-default rules ask for double spacing on M1 to M3 too, and the router checks the kept
+clock nets' pin vias against it once it reads them back, which left some 2,650 M1 and M2 markers that its first passes
+could not move. With those rules set to the layers' own spacing on M1 to M3 before the route (commit e378e53), the
+repair's 177 nets routed to no marker in 1 h 36 min. The kit-update ECO routes the same way and has not run on `tsu` yet.
 
 `make signoff` runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
 ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). The ECO has run on a small routed
@@ -43,22 +41,22 @@ finding or a failing test. The outline is fixed with it: the die is 282.906 x 20
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 20 checks passed; slack, electrical, constrained and exceptions fail, clocks open (misses in signoff/pending) | r12, `signoff run signoff/tsu.toml` |
+| Sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 22 checks passed; hold in shift, clock slew and the scan ports in func open (signoff/pending) | r12 after route repair, `signoff run signoff/tsu.toml` |
 | Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r12 sign-off (test=workload) |
 | Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.1 ps at SS in func, extracted | r12 sign-off |
-| Hold | 8 ps uncertainty, at FF | **-18.0 ps on 10 endpoints in func; -56.5 ps in shift from `scan_in[10]`, missed** | r12 sign-off |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 325.2 ps: **under the cap, 5.2 ps over the freeze target**; mean arrival at the registers 242.1 ps | r12, `scripts/insertion_delay.tcl` on the sign-off SPEF |
-| Skew at the port registers | within 5% of the period of the mean | 54.5 ps at SS (limit 62.5 ps) | r12 sign-off |
+| Hold | 8 ps uncertainty, at FF | func +0.03 ps at FF; **shift -56.5 ps at FF on 3 endpoints from `scan_in[10]`, missed** | r12 sign-off |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 325.1 ps: **under the cap, 5.1 ps over the freeze target**; mean arrival at the registers 242.1 ps | r12, `scripts/insertion_delay.tcl` on the sign-off SPEF |
+| Skew at the port registers | within 5% of the period of the mean | 48.6 ps at SS (limit 62.5 ps) | r12 sign-off |
 | Clock slew | <= 60 ps at TT | **140.0 ps on 66 of 24,952 clock pins, missed** | r12 sign-off |
-| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | **4 pins over 320 ps (worst 381.4 ps), missed**; every port buffered | r12 sign-off |
+| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit; every port buffered | r12 sign-off |
 | Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | r12 sign-off |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers, 0 DRC violations beyond the 83,363 stock ones, LVS clean | r12 sign-off |
-| Power | reported | 84.42 mW at SS on the workload, 62.63 mW of it in the SRAMs | r12 sign-off |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers, 0 DRC violations beyond the 83,361 stock ones, LVS clean | r12 sign-off |
+| Power | reported | 84.43 mW at SS on the workload, 62.63 mW of it in the SRAMs | r12 sign-off |
 | SLVT share | <= 25% of cells | 0.09% (102 SLVT clock buffers of 108,698 cells) | r12, `scripts/slvt_share.py` |
 | Cells banned by the kit update | 0 at every stage | 0 | r12, `scripts/banned_cells.py` |
 | Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | r12 sign-off |
 | Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required | r12, `scripts/check_floorplan.tcl` on the final database |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 840,482 um of wire | r12 sign-off |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 840,607 um of wire | r12 sign-off |
 | Netlist against RTL | proved equal | rtl and equiv pass (56 of 77,594 compare points on 20,000 random cycles) | r12 sign-off |
 | Scan | 16 chains, shifted through | 16 chains pass on r09's final netlist; not yet run on r12's | r09, `tests/scan_shift` |
 | Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples | `make xprop` |
@@ -66,10 +64,11 @@ finding or a failing test. The outline is fixed with it: the die is 282.906 x 20
 | Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | r12 sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r12 sign-off |
 
-Run r12 built its layout through global routing with the flow of commit 3e8705d and routed it at commit 155fcdf; its final stage and sign-off run
-are at commit 3b4d9c1 (SIGNOFF FAIL, recorded in `runs/signoff.csv`); its layout is routed as the router left it,
-without post-route repair. r09's figures are in `runs/r09-placed-trunk-and-routing.rst`. The reset-state row is
-`make xprop`, which CI runs at every commit.
+Run r12 built its layout through global routing with the flow of commit 3e8705d and routed it at commit 155fcdf. Its
+route repair, final stage and sign-off run used the flow of commit e378e53 in a separate checkout whose flow files
+differ from it by one comment line (SIGNOFF FAIL, recorded in `runs/signoff.csv`); the same layout as routed, before
+repair, is in the run record with its own sign-off run at commit 3b4d9c1. r09's figures are in
+`runs/r09-placed-trunk-and-routing.rst`. The reset-state row is `make xprop`, which CI runs at every commit.
 
 Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r12 in
 `runs/signoff.csv`.
