@@ -96,13 +96,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 }
 
-# In functional mode the specification gives the scan ports no budget: the chip holds scan_in still and reads
-# no scan_out. With scan_en held at 0, every scan flop captures its D input, so nothing from scan_in is captured;
-# the scan shift test asserts it on the final netlist, where toggling every scan_in through functional cycles leaves
-# every flop as it was with scan_in held. scan_out is the last flop of its chain, read only by the tester.
+# In functional mode the specification gives the scan ports no budget. The chip holds every scan_in still, so each
+# stands as a constant here; with scan_en held at 0 every scan flop captures its D input, so scan_in reaches no
+# register in this mode either. The scan shift test asserts it on the final netlist, where toggling every scan_in
+# through functional cycles leaves every flop as it was with scan_in held. scan_out is the last flop of its chain,
+# read only by the tester; it has no output delay in this mode, and sign-off lists it as unconstrained.
 if {$mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  set_case_analysis 0 [get_ports scan_in*]
 }
 
 # RESETS

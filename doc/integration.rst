@@ -88,7 +88,10 @@ and how often it happened.
 Scan and test mode
 ==================
 
-- In ``func``, ``test_mode`` and ``scan_en`` are 0.
+- In ``func``, ``test_mode`` and ``scan_en`` are 0, and the chip holds every ``scan_in`` still (at any value): the block's
+  functional-mode timing takes them as constants.
+- ``scan_out`` follows the last flop of its chain while ``scan_en`` is 1 and is held at 0 while it is 0, in ``func`` and
+  in capture: each is gated by ``scan_en`` ahead of its port buffer. The chip reads no ``scan_out`` outside shift.
 - In ``shift``, both are 1. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``.
 - In capture, ``test_mode`` is 1 and ``scan_en`` is 0. ``test_mode`` passes ``rst_n`` and ``presetn`` straight to the
   flops, so the tester controls the resets.

@@ -119,7 +119,7 @@ Port              Dir    Width  Description
 ``test_mode``     in     1      0 in ``func``, 1 in ``shift`` and capture
 ``scan_en``       in     1      0 in ``func``, 1 in ``shift``
 ``scan_in``       in     16     chains 0 to 14 on ``clk``, chain 15 on ``pclk``
-``scan_out``      out    16     tied low in the RTL, connected by scan stitching
+``scan_out``      out    16     tied low in the RTL; after layout, each chain's end gated by ``scan_en``
 ================  =====  =====  ==============================================================
 
 

@@ -477,7 +477,10 @@ has only an inverted output, so chains invert, and each chain's inversion count 
 no scan-cell groups, so scan flops are swapped and stitched by our own odb script. The ``clk`` flops are cut west to east
 into 15 groups of equal count, and each chain runs north through the west half of its group and back south through the east
 half, row by row. A synchronizer's first stage is always followed directly by its second. A project script shifts a pattern
-through every chain of the placed netlist in simulation and checks it at ``scan_out`` with the chain's inversions. ``scan_out`` is tied low in the RTL until stitching connects it.
+through every chain of the placed netlist in simulation and checks it at ``scan_out`` with the chain's inversions.
+``scan_out`` is tied low in the RTL until stitching connects it. Route repair then drives each ``scan_out`` through an
+AND with ``scan_en`` ahead of its port buffer, so that it stays low in functional mode, where the scan ports have no
+timing budget.
 
 
 Floorplan

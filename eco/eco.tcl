@@ -164,8 +164,18 @@ if {[llength $test_ports]} {
 repair_design
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Clock leaf nets whose far pins miss the clock slew limit get buffers near those pins (flow/clock_leaf_split.tcl),
+# before timing repair, which then sees the new clock arrivals. The limit is sign-off's 60 ps at TT, taken at the slow
+# corner, which reads a few ps more on these wire-bound nets.
+source flow/clock_leaf_split.tcl
+split_slow_clock_leaves 60 15 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Hold in scan shift last, since it leaves the session in shift mode (flow/shift_hold.tcl).
+source flow/shift_hold.tcl
+repair_shift_hold $sdc 5
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed instance is locked while they are legalized.
@@ -228,7 +238,7 @@ set rerouted [dict create]
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set rerouted [$net getName] $net
     }
   }
@@ -251,7 +261,17 @@ dict for {name wire} $held {
     incr restored
   }
 }
-puts [format "ECO nets routed again: %d; nets with their frozen wires: %d" [dict size $rerouted] $restored]
+# Clock nets keep their wires through repair, which leaves them alone; one that gained or lost a pin, such as a leaf
+# split by new buffers, loses its wires here and is routed again.
+set cleared 0
+dict for {name net} $rerouted {
+  if {![dict exists $held $name] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts [format "ECO nets routed again: %d (%d of them clock nets); nets with their frozen wires: %d" \
+  [dict size $rerouted] $cleared $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 

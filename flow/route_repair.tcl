@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 
 # MISSES AFTER ROUTING
 # The extraction session wrote the SPEF and the worst figures. Unchanged nets keep the extracted parasitics and new ones
-# are estimated from placement. A clean layout, with its port registers in their window, goes on as it is.
+# are estimated from placement. Every repair below runs even on a clean layout: the functional figures here do not
+# cover the clock slew at the leaves or hold in scan shift, and a repair that finds nothing changes nothing, so that
+# nothing is routed again.
 set file [open $build/reports/routed_misses.txt]
 lassign [read $file] - setup - hold - electrical
 close $file
@@ -22,13 +24,6 @@ foreach corner {slow fast} {
 source flow/port_skew.tcl
 set early [early_port_registers]
 file delete $build/route_repair_placed.odb $build/reports/route_repair_nets.txt
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $early]} {
-  set file [open $build/reports/route_repair_nets.txt w]
-  puts $file "nets_to_route 0"
-  close $file
-  write_db $build/route_repair_placed.odb
-  exit
-}
 
 # REPAIR ON EXTRACTED PARASITICS
 # Early port registers get their clock buffers first, so that hold repair sees their later clock. Only new and resized
@@ -59,11 +54,28 @@ foreach net [$block getNets] {
 }
 puts "repair: [dict size $held] signal nets with their wires held aside"
 global_route -start_incremental
+source flow/scan_out_gate.tcl
+gate_scan_outputs AND2x2_ASAP7_75t_L
+# The gates were made in the database, beside the estimator: the parasitics are estimated and read again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
 set port_delays [delay_port_registers $early]
 puts "repair: [llength $port_delays] port registers behind a clock buffer"
 repair_design
+
+# Clock leaf nets whose far pins miss the clock slew limit get buffers near those pins (flow/clock_leaf_split.tcl),
+# ahead of timing repair, which then sees the new clock arrivals. The limit is sign-off's 60 ps at TT, taken at the
+# slow corner, which reads a few ps more on these wire-bound nets.
+source flow/clock_leaf_split.tcl
+split_slow_clock_leaves 60 15 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Hold in scan shift last, since it leaves the session in shift mode (flow/shift_hold.tcl).
+source flow/shift_hold.tcl
+repair_shift_hold constraints/tsu.sdc 5
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -113,8 +125,18 @@ dict for {name wire} $held {
     incr restored
   }
 }
-puts [format "repair: %d cells added or resized, %d removed, %d nets routed again, %d keep their wires" \
-  [llength $changed] $removed [dict size $rerouted] $restored]
+# Clock nets keep their wires through repair, which leaves them alone; one that gained or lost a pin, such as a leaf
+# split by new buffers, loses its wires here and is routed again.
+set cleared 0
+dict for {name -} $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $held $name] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts [format "repair: %d cells added or resized, %d removed, %d nets routed again (%d of them clock nets),\
+  %d keep their wires" [llength $changed] $removed [dict size $rerouted] $cleared $restored]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
 
 # The router runs in a session of its own that holds no timing data, since its passes take 43 to 47 GB.

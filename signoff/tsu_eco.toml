@@ -9,12 +9,13 @@ odb = "build/tsu_eco/final/tsu.odb"
 gds = "build/tsu_eco/final/tsu.gds"
 
 # FROZEN DESIGN
-# Only sizes and buffers may change, and the clock tree stays as built. Added cells are not start cells, but resized
-# cells that legalization moves and buffers that repair removes count against placement: eco/eco.tcl lists them, and
-# make eco-signoff-run writes that list below before the sign-off run.
+# Only sizes and buffers may change. Added cells are not start cells, but resized cells that legalization moves and
+# buffers that repair removes count against placement: eco/eco.tcl lists them, and make eco-signoff-run writes that
+# list below before the sign-off run. The clock tree is not kept as built: the ECO drives the far pins of clock leaf
+# nets that miss the clock slew limit through new buffers (flow/clock_leaf_split.tcl), as route repair does.
 [frozen]
 start = "build/tsu/final/tsu.odb"
-keep = ["logic", "pins", "pin_order", "outline", "placement", "ports", "clock_tree"]
+keep = ["logic", "pins", "pin_order", "outline", "placement", "ports"]
 
 # UPDATED KIT
 # Every corner is extracted with the kit update's rules.
