@@ -214,7 +214,7 @@ counter-wrap:
 # The whole sign-off run on the final database and GDS, which writes its figures to runs/signoff.csv, the project's own
 # checks on the same build and the frozen block's views; then the kit-update ECO on that database with its own sign-off
 # run, checks and views. Every step runs even after one fails; the target fails if any did.
-OWN_CHECKS = xprop counter-wrap scan-shift-final scan-shift-sees-bad insertion-delay-final check-floorplan-final check-cells-final views-check
+OWN_CHECKS = xprop counter-wrap scan-shift-final scan-shift-sees-bad scan-shift-sees-ungated insertion-delay-final check-floorplan-final check-cells-final views-check
 SIGNOFF_STEPS = signoff-run $(OWN_CHECKS) views eco-signoff
 
 .PHONY: signoff signoff-run counter-wrap $(OWN_CHECKS)
@@ -231,7 +231,7 @@ signoff-run: $(BUILD)/final/tsu.gds
 
 scan-shift-final: $(BUILD)/final/tsu.odb
 	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD)/final/tsu.v --chains $(BUILD)/scan_chains.txt \
-	  --work $(BUILD)/scan_shift_final 2>&1 | tee $(LOGS)/scan_shift_final.log
+	  --work $(BUILD)/scan_shift_final --scan-out-low 2>&1 | tee $(LOGS)/scan_shift_final.log
 
 # The scan shift simulation, with its functional-mode check on scan_in, must fail on a copy of the final netlist where
 # one chain's first flop has its scan enable stuck at 1.
@@ -242,6 +242,15 @@ scan-shift-sees-bad: $(BUILD)/final/tsu.odb
 	  --work $(BUILD)/scan_enable_stuck/work > $(LOGS)/scan_shift_sees_bad.log 2>&1; then \
 	  echo "scan shift passed a stuck scan enable"; exit 1; fi
 	grep -q "flops differ from scan_in held, at position 0 (" $(LOGS)/scan_shift_sees_bad.log
+
+# The check that every scan_out stays low in functional mode must fail on a copy of the final netlist where one
+# scan-out gate has its scan_en input tied high.
+scan-shift-sees-ungated: $(BUILD)/final/tsu.odb
+	$(PYTHON) tests/cases/scan_out_ungated.py --netlist $(BUILD)/final/tsu.v --output $(BUILD)/scan_out_ungated/tsu.v
+	if $(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD)/scan_out_ungated/tsu.v --chains $(BUILD)/scan_chains.txt \
+	  --work $(BUILD)/scan_out_ungated/work --scan-out-low > $(LOGS)/scan_shift_sees_ungated.log 2>&1; then \
+	  echo "scan shift passed an ungated scan output"; exit 1; fi
+	grep -q "SCAN SHIFT FAIL: scan_out not low" $(LOGS)/scan_shift_sees_ungated.log
 
 # The SPEF is the sign-off run's, so this step follows signoff-run.
 insertion-delay-final: $(BUILD)/final/tsu.odb

@@ -155,6 +155,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scan-out-low", action="store_true",
+                        help="check that every scan_out stays low in the functional cycles (gated by scan_en)")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -176,6 +178,9 @@ def main():
     else:
         build = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-I", str(work), "-o", str(work / "scan_shift.vvp")] + sources
         run = ["vvp", "-n", str(work / "scan_shift.vvp"), f"+seed={args.seed}"]
+
+    if args.scan_out_low:
+        run.append("+scan_out_low=1")
 
     compile_start = time.time()
     built = subprocess.run(build, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

@@ -35,9 +35,14 @@ module scan_shift_tb;
   int unsigned seed = 1;
   int scan_in_run = 0;
   string run_name;
+  // With +scan_out_low=1 (the final netlist, whose scan outputs are gated by scan_en), every scan_out must be low at
+  // every falling clk edge of the functional cycles.
+  int scan_out_low = 0;
+  int scan_out_high_cycles = 0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("scan_out_low=%d", scan_out_low));
     void'($value$plusargs("scan_in_run=%d", scan_in_run));
     run_name = scan_in_run == 0 ? "held" : scan_in_run == 1 ? "toggled" : "inverted";
     void'($urandom(seed));
@@ -98,6 +103,7 @@ module scan_shift_tb;
         default: scan_in = ~toggled_scan_in[cycle];
       endcase
       @(negedge clk);
+      if (scan_out !== '0) scan_out_high_cycles++;
     end
     scan_en = 1'b1;
     test_mode = 1'b1;
@@ -188,6 +194,14 @@ module scan_shift_tb;
     $display("SCAN SHIFT PASS: %0d chains", CHAINS);
 
     run_functional();
+    if (scan_out_low != 0) begin
+      if (scan_out_high_cycles != 0) begin
+        $display("SCAN SHIFT FAIL: scan_out not low in %0d of %0d functional cycles", scan_out_high_cycles,
+                 FUNCTIONAL_CYCLES);
+        $fatal(1);
+      end
+      $display("SCAN OUT LOW PASS: every scan_out low in %0d functional cycles", FUNCTIONAL_CYCLES);
+    end
     fork
       unload(1'b0);
       unload(1'b1);
