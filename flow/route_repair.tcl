@@ -77,22 +77,25 @@ repair_timing -hold -hold_margin 5
 source flow/shift_hold.tcl
 repair_shift_hold constraints/tsu.sdc 5
 
+# Only the cells locked here are set back to PLACED: the macros, locked since the floorplan, stay so. (r12's and r13's
+# repairs set every locked instance back to PLACED, the 17 macros among them, which the floorplan check on r13's final
+# database reported.)
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     lappend changed $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 

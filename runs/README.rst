@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record here. Figures come from the flow's stage reports; WNS and TNS are setup at the
 slow corner and hold at the fast one, with ideal clocks before the clock tree. The last row is the sign-off run's, on its
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
-shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair.
+shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
+router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find.
 
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
@@ -28,6 +29,7 @@ r12  rebuilt, r09's M7 straps, tree stage   cts     +61.9   0.0     +9.6     n/a
 r12  global route, repaired                 grt     +57.8   0.0     +7.9     0         n/a  17,606        55.8%
 r12  detailed route, sign-off run, as is    final   +78.1   0.0     -56.5    0         0    17,606        55.8%
 r12  route repair, sign-off run             final   +78.1   0.0     -56.5    0         0    17,612        55.8%
+r13  route repair again, sign-off run       final   +78.1   0.0     -2.3     0         0    17,626        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -44,4 +46,5 @@ Records:
 - r10-clock-tree-and-grid-trials.rst
 - r11-closure-flow.rst
 - r12-closure-rebuild.rst
+- r13-route-repair-scan-and-clock-leaves.rst
 - ci-time.rst: where CI's time goes
