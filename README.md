@@ -148,7 +148,7 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
 - `signoff/`: the sign-off configurations `tsu.toml` and `tsu_eco.toml`, the locked limits and the pending list.
 - `eco/`: the kit-update script, which derives the updated kit from the installed one into build/kit/, and the ECO stage
   on the frozen routed database with its make fragment.
-- `doc/`: specification, interface, integration notes and the design review table.
+- `doc/`: specification, interface, integration notes, the kit-update ECO note and the design review table.
 - `runs/`: the table of runs, a record of each deciding run, and pictures.
 
 ## Tools
