@@ -170,12 +170,40 @@ set_propagated_clock [all_clocks]
 # corner, which reads a few ps more on these wire-bound nets.
 source flow/clock_leaf_split.tcl
 split_slow_clock_leaves 60 15 20
+
+# A split leaf keeps, in the SPEF, the wires of the sinks it lost, and the new buffers' input nets lack the wires
+# to them: the SPEF is read again without the split nets and the nets of new cells (flow/spef_filter.tcl), which
+# are estimated from placement. Resized cells keep their nets' wires, and so their parasitics.
+source flow/spef_filter.tcl
+set stale [dict create]
+foreach net_name $::clock_leaf_split_nets {
+  dict set stale $net_name 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set stale [$net getName] 1
+    }
+  }
+}
+set dropped [spef_without $build/reports/eco_before.spef $build/reports/eco_repair.spef [dict keys $stale]]
+puts "ECO nets changed ahead of timing repair: [dict size $stale], $dropped of them dropped from the SPEF"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/reports/eco_repair.spef
+}
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+
+# Hold margin as in the flow's route repair (flow/route_repair.tcl): sign-off reads up to about 7 ps less than the
+# repair on the nets that repair touched.
+set hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
 
 # Hold in scan shift last, since it leaves the session in shift mode (flow/shift_hold.tcl).
 source flow/shift_hold.tcl
-repair_shift_hold $sdc 5
+repair_shift_hold $sdc $hold_margin
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed instance is locked while they are legalized.
@@ -249,6 +277,12 @@ foreach name $removed {
     if {$net ne "NULL"} {
       dict set rerouted $net_name $net
     }
+  }
+}
+foreach net_name $::clock_leaf_split_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    dict set rerouted $net_name $net
   }
 }
 set restored 0

@@ -63,19 +63,54 @@ foreach corner {slow fast} {
 }
 set port_delays [delay_port_registers $early]
 puts "repair: [llength $port_delays] port registers behind a clock buffer"
-repair_design
 
 # Clock leaf nets whose far pins miss the clock slew limit get buffers near those pins (flow/clock_leaf_split.tcl),
 # ahead of timing repair, which then sees the new clock arrivals. The limit is sign-off's 60 ps at TT, taken at the
 # slow corner, which reads a few ps more on these wire-bound nets.
 source flow/clock_leaf_split.tcl
 split_slow_clock_leaves 60 15 20
+source flow/spef_filter.tcl
+
+# PARASITICS OF THE CHANGED NETS
+# A net that gained or lost a pin above keeps, in the routed SPEF, the wires it had: a split leaf still carried its
+# far sinks' wire, so the repairs timed its near sinks late and its new buffers' nets from placement (r13, whose hold
+# repair left -2.26 ps at FF on a split leaf). The SPEF is read again without those nets, which the estimator then
+# gives from placement like the other new nets.
+set stale [dict create]
+foreach net_name $::clock_leaf_split_nets {
+  dict set stale $net_name 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set stale [$net getName] 1
+    }
+  }
+}
+set dropped [spef_without $build/route.spef $build/route_repair.spef [dict keys $stale]]
+puts "repair: [dict size $stale] nets changed ahead of repair, $dropped of them dropped from the routed SPEF"
+if {[llength $::clock_leaf_split_nets] && $dropped == 0} {
+  error "route repair: no split clock net found in $build/route.spef"
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route_repair.spef
+}
+repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+
+# HOLD MARGIN
+# With a 5 ps margin, the flow's repair left sign-off's hold at +0.03 ps at FF on unchanged nets (r12) and -2.26 ps on
+# a split leaf timed from placement (r13): sign-off reads up to about 7 ps less than the flow on the nets repair
+# touched. The margin is 8 ps, in functional mode and in shift.
+set hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
 
 # Hold in scan shift last, since it leaves the session in shift mode (flow/shift_hold.tcl).
 source flow/shift_hold.tcl
-repair_shift_hold constraints/tsu.sdc 5
+repair_shift_hold constraints/tsu.sdc $hold_margin
 
 # Only the cells locked here are set back to PLACED: the macros, locked since the floorplan, stay so. (r12's and r13's
 # repairs set every locked instance back to PLACED, the 17 macros among them, which the floorplan check on r13's final
@@ -107,6 +142,11 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set rerouted [$net getName] 1
     }
+  }
+}
+foreach net_name $::clock_leaf_split_nets {
+  if {[$block findNet $net_name] ne "NULL"} {
+    dict set rerouted $net_name 1
   }
 }
 set removed 0
