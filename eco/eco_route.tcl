@@ -1,6 +1,7 @@
 # ECO ROUTE, FILL AND REPORTS
 # The second ECO session: the nets that the repair changed, and the kept nets beside its new and resized cells, are
 # routed again, the gaps are filled, and the ECO database is extracted with the updated rules and timed.
+source flow/setup.tcl
 source eco/eco_setup.tcl
 read_db $build/eco_placed.odb
 load_updated_kit
@@ -16,8 +17,9 @@ foreach key {added removed resized swapped frozen nets_to_route} {
 
 # ROUTE
 source flow/route_incremental.tcl
+source flow/route_held.tcl
 if {[dict get $cells nets_to_route] > 0} {
-  route_incremental $build/reports/eco_drc.rpt
+  route_changed $build/reports/eco_drc.rpt
 }
 puts "ECO route markers [detailed_route_num_drvs]"
 

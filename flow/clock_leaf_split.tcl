@@ -5,17 +5,17 @@
 # up to 140 ps of slew at TT against 60 (about 1.6 kOhm between the buffer and 17 fF of far load). The slew there is
 # the wires', so the slow corner reads about the same as the typical one (141.6 against 140.0 ps).
 #
-# split_slow_clock_leaves takes each clock net with a register clock pin over the limit at the slow corner, and drives
-# its sinks that lie more than `near` um from the driver by new buffers of the driver's own master, one for each group
-# of sinks within `span` um of each other, placed at the group's centre. Each new buffer takes its input from the
-# driver's own input net, in parallel with the driver, so that the far sinks stay at the same depth in the tree as the
-# near ones; that input net reaches no register and routes on M4 to M7. (r13 put the new buffers in series, behind the
-# driver: the far sinks then came one buffer later, which made the block's latest clock arrival, 340.3 ps, its
-# port-register skew, 72.8 ps at SS, and two hold misses at FF.) A driver left with no sink, where every sink was far,
-# is removed with its net. A driver that is not a buffer or an inverter, which has no input to share, gets its new
-# buffers in series as before, and says so. The stage legalizes the new buffers with the rest of its repair. Returns
-# the new buffers' names; ::clock_leaf_split_nets then lists every net that gained or lost a pin here, which loses
-# its wires and any extracted parasitics.
+# split_slow_clock_leaves takes each clock net with a register clock pin over the limit at the slow corner. Its sinks
+# that lie more than `near` um from the driver are grouped so that each group spans at most `span` um, and each group
+# is driven by a new buffer of the driver's own master at the group's centre; the sinks near the driver, if any, get
+# one such buffer too. The leaf net then reaches only buffers, so the global router gives it the clock layers, M4 to
+# M7, all the way to the far groups. (r13 left the near sinks on the leaf, which therefore still reached registers and
+# ran on M2 and M3 to its far buffers: one port register came 72.8 ps after the mean and made the latest clock arrival,
+# 340.3 ps. r14 drove the far groups by buffers in parallel with the driver, on its input net, which then ran 430 um
+# over the die to them: 85 to 100 ps of wire at FF, and hold misses of up to -27.5 ps.) Every sink of a split leaf
+# thus comes one buffer later, the near ones as the far ones. The stage legalizes the new buffers with the rest of its
+# repair. New names take the first free number. Returns the new buffers' names; ::clock_leaf_split_nets then lists
+# the split leaves and the new nets.
 proc split_slow_clock_leaves {limit_ps near span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +28,6 @@ proc split_slow_clock_leaves {limit_ps near span} {
     }
   }
   set added {}
-  set removed 0
   set count 0
   foreach name [dict keys $slow] {
     set net [$block findNet $name]
@@ -47,31 +46,25 @@ proc split_slow_clock_leaves {limit_ps near span} {
     if {$driver eq "NULL"} {
       error "split_slow_clock_leaves: net $name has no driving cell"
     }
-    set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
-    # The driver's input, shared by the new buffers; none for a cell with more than one signal input.
-    set inputs {}
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs $iterm
-      }
-    }
-    set parallel [expr {[llength $inputs] == 1 && [regexp {^(BUF|INV)} [$master getName]]}]
-    if {$parallel} {
-      set input_pin [[lindex $inputs 0] getMTerm]
-      set input_net [[lindex $inputs 0] getNet]
-      set output_pin [$driver getMTerm]
-    }
+    set master [[$driver getInst] getMaster]
     lassign [$driver getAvgXY] - driver_x driver_y
     # Sinks beyond `near` um from the driver, sorted along x, then grouped so that each group spans at most `span` um
-    # in x and in y.
+    # in x and in y; the near sinks form one group of their own.
     set far {}
+    set close {}
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] - x y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set sink [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
       if {$distance > $near} {
-        lappend far [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+        lappend far $sink
+      } else {
+        lappend close $sink
       }
+    }
+    if {![llength $far]} {
+      puts "CLOCK LEAF $name: no sink beyond $near um of the driver, left as it is"
+      continue
     }
     set groups {}
     foreach sink [lsort -real -index 0 $far] {
@@ -93,73 +86,48 @@ proc split_slow_clock_leaves {limit_ps near span} {
         lappend groups [list $x $y $x $y [list $sink]]
       }
     }
-    if {[llength $groups]} {
-      lappend ::clock_leaf_split_nets $name
+    if {[llength $close]} {
+      set xs [lmap sink $close {lindex $sink 0}]
+      set ys [lmap sink $close {lindex $sink 1}]
+      lappend groups [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys] $close]
     }
+    lappend ::clock_leaf_split_nets $name
     foreach group $groups {
       lassign $group x0 y0 x1 y1 members
+      set pins {}
+      foreach member $members {
+        set iterm [lindex $member 2]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
       incr count
+      while {[$block findInst "clock_leaf_split_$count"] ne "NULL" || [$block findNet "clknet_leaf_split_$count"] ne "NULL"} {
+        incr count
+      }
       set buffer_name "clock_leaf_split_$count"
       set net_name "clknet_leaf_split_$count"
-      set centre_x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
-      set centre_y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
-      if {$parallel} {
-        set buffer [odb::dbInst_create $block $master $buffer_name]
-        if {$buffer eq "NULL"} {
-          error "split_slow_clock_leaves: cannot create $buffer_name"
+      insert_buffer -buffer_cell [lindex [get_lib_cells */[$master getName]] 0] -load_pins $pins \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -buffer_name $buffer_name -net_name $net_name
+      # The tool may number the names it was given: the new net is the first sink's, the buffer its driver.
+      set new_net [[lindex [lindex $members 0] 2] getNet]
+      set buffer NULL
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
         }
-        $buffer setLocation $centre_x $centre_y
-        $buffer setOrient R0
-        $buffer setPlacementStatus PLACED
-        set new_net [odb::dbNet_create $block $net_name]
-        $new_net setSigType CLOCK
-        if {[$net getNonDefaultRule] ne "NULL"} {
-          $new_net setNonDefaultRule [$net getNonDefaultRule]
-        }
-        [$buffer findITerm [$input_pin getName]] connect $input_net
-        [$buffer findITerm [$output_pin getName]] connect $new_net
-        foreach member $members {
-          set iterm [lindex $member 2]
-          $iterm disconnect
-          $iterm connect $new_net
-        }
-        set how "beside [$driver_inst getName]"
-      } else {
-        set pins {}
-        foreach member $members {
-          set iterm [lindex $member 2]
-          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        insert_buffer -buffer_cell [lindex [get_lib_cells */[$master getName]] 0] -load_pins $pins \
-          -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
-          -buffer_name $buffer_name -net_name $net_name
-        set new_net [$block findNet $net_name]
-        set buffer [$block findInst $buffer_name]
-        if {$new_net eq "NULL" || $buffer eq "NULL" || [$buffer getMaster] ne $master} {
-          error "split_slow_clock_leaves: no buffer inserted on $name"
-        }
-        $new_net setSigType CLOCK
-        set how "in series behind [$driver_inst getName], which is not a buffer"
       }
-      lappend ::clock_leaf_split_nets $net_name
-      lappend added [$buffer getName]
-      puts [format "CLOCK LEAF %s: %d sinks within %.1f x %.1f um on %s, %s (%s)" $name [llength $members] \
-        [expr {$x1 - $x0}] [expr {$y1 - $y0}] $buffer_name $how [$master getName]]
-    }
-    if {$parallel && [llength $groups]} {
-      lappend ::clock_leaf_split_nets [$input_net getName]
-      # A driver whose every sink moved drives nothing: it goes, with its net.
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        puts "CLOCK LEAF $name: every sink is on a new buffer; [$driver_inst getName] and its net are removed"
-        set ::clock_leaf_split_nets [lsearch -all -inline -not -exact $::clock_leaf_split_nets $name]
-        odb::dbInst_destroy $driver_inst
-        odb::dbNet_destroy $net
-        incr removed
+      if {$new_net eq $net || $buffer eq "NULL" || [$buffer getMaster] ne $master} {
+        error "split_slow_clock_leaves: no buffer $buffer_name inserted on $name"
       }
+      $new_net setSigType CLOCK
+      set buffer_name [$buffer getName]
+      lappend ::clock_leaf_split_nets [$new_net getName]
+      lappend added $buffer_name
+      puts [format "CLOCK LEAF %s: %d sinks within %.1f x %.1f um behind %s (%s)" $name [llength $members] \
+        [expr {$x1 - $x0}] [expr {$y1 - $y0}] $buffer_name [$master getName]]
     }
   }
-  set ::clock_leaf_split_nets [lsort -unique $::clock_leaf_split_nets]
-  puts "CLOCK LEAF nets over ${limit_ps} ps at the slow corner: [dict size $slow]; buffers added: [llength $added],\
-    drivers removed: $removed"
+  puts "CLOCK LEAF nets over ${limit_ps} ps at the slow corner: [dict size $slow]; buffers added: [llength $added]"
   return $added
 }

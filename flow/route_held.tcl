@@ -1,0 +1,167 @@
+# ROUTE WITH THE KEPT WIRES HELD
+# An incremental detailed route on a routed layout takes the router over the whole die, whatever it has to route: on
+# this block, 8 minutes of pin access and two passes of about 45 minutes each, with 40 GB, for 382 nets (run r13), and
+# a pin without an access point on a kept net began it all again. route_held routes only the nets without wires. Every
+# other signal and clock net is held: for the route its shapes become special wires, which the router keeps and routes
+# around, and afterwards each net gets its own wires back, unchanged.
+#
+# A kept net with a shape on M1 or M2, or a via from them, over a cell that has a net to route (within `halo` um) is
+# routed again as well, since the router could neither move it off that cell's pins nor reach them past it.
+# Returns the number of markers left. Needs flow/route_incremental.tcl (relax_clock_pin_spacing).
+proc route_held {drc_report halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo_dbu [expr {round($halo * $dbu)}]
+
+  # Nets to route and nets to hold.
+  set open {}
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open $net
+      }
+    } else {
+      dict set held [$net getName] $net
+    }
+  }
+  if {![llength $open]} {
+    puts "ROUTE HELD nothing to route"
+    return 0
+  }
+
+  # Cells on the nets to route, in 5 um buckets.
+  set bucket [expr {5 * $dbu}]
+  set cells [dict create]
+  set boxes [dict create]
+  foreach net $open {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] 1
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $halo_dbu}]
+      set y0 [expr {[$box yMin] - $halo_dbu}]
+      set x1 [expr {[$box xMax] + $halo_dbu}]
+      set y1 [expr {[$box yMax] + $halo_dbu}]
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set low [dict create M1 1 M2 1]
+
+  # Each held net's shapes; a net over one of those cells joins the nets to route.
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set shapes [dict create]
+  set freed 0
+  dict for {name net} $held {
+    set list {}
+    set over 0
+    odb::dbWirePathItr_begin $path_itr [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set x0 [odb::dbShape_xMin $shape]
+        set y0 [odb::dbShape_yMin $shape]
+        set x1 [odb::dbShape_xMax $shape]
+        set y1 [odb::dbShape_yMax $shape]
+        if {[odb::dbShape_isVia $shape]} {
+          set via [odb::dbShape_getTechVia $shape]
+          set kind tech
+          if {$via eq "NULL"} {
+            set via [odb::dbShape_getVia $shape]
+            set kind block
+          }
+          if {$via eq "NULL"} {
+            error "route_held: a via of net $name has no definition"
+          }
+          lassign [odb::dbShape_getViaXY $shape] x y
+          lappend list [list via $via $x $y]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[odb::dbShape_getTechLayer $shape] getName]
+          lappend list [list rect [odb::dbShape_getTechLayer $shape] $x0 $y0 $x1 $y1]
+        }
+        if {!$over && [dict exists $low $layer]} {
+          set key "[expr {(($x0 + $x1) / 2) / $bucket}],[expr {(($y0 + $y1) / 2) / $bucket}]"
+          if {[dict exists $boxes $key]} {
+            foreach box [dict get $boxes $key] {
+              lassign $box bx0 by0 bx1 by1
+              if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                set over 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      odb::dbWire_destroy [$net getWire]
+      lappend open $net
+      incr freed
+    } else {
+      dict set shapes $name $list
+    }
+  }
+
+  # Hold: special wires in place of each kept net's wires, which are set aside.
+  set wires [dict create]
+  set count 0
+  dict for {name list} $shapes {
+    set net [dict get $held $name]
+    set wire [$net getWire]
+    $wire detach
+    dict set wires $name $wire
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $list {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item - via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $item - layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+      incr count
+    }
+    $net setSpecial
+  }
+  puts "ROUTE HELD [llength $open] nets to route ($freed of them kept nets over cells to connect),\
+    [dict size $wires] nets held with $count shapes"
+
+  relax_clock_pin_spacing
+  set failed [catch {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+  } message]
+
+  # Each held net gets its wires back.
+  dict for {name wire} $wires {
+    set net [dict get $held $name]
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  if {$failed} {
+    error "route_held: the router stopped: $message"
+  }
+  set markers [detailed_route_num_drvs]
+  puts "ROUTE HELD markers $markers"
+  return $markers
+}
+
+# route_changed routes the nets without wires with the kept wires held, and where that leaves markers, routes
+# incrementally over the whole die (flow/route_incremental.tcl), where the router may move kept wires too.
+proc route_changed {drc_report} {
+  set markers [route_held $drc_report 0.1]
+  if {$markers == 0} {
+    return
+  }
+  puts "ROUTE HELD left $markers markers: the layout is routed again incrementally, kept wires free"
+  route_incremental $drc_report
+}
