@@ -29,8 +29,11 @@ The ECO
    buffers clock leaf nets whose far pins miss the clock slew limit, repairs setup and hold in func, and hold again in
    scan shift. Only new and resized cells move: every other cell is locked around legalization. Nets that gained, lost
    or moved a pin lose their wires; every other net keeps its frozen wires.
-2. ``eco/eco_route.tcl`` routes those nets again (incrementally, as route repair does), fills the gaps, extracts the
-   ECO database with the updated rules and reports it.
+2. ``eco/eco_route.tcl`` routes those nets again, fills the gaps, extracts the ECO database with the updated rules and
+   reports it. The route holds every kept net's wires: for the router they become special wires, which it keeps and
+   routes around, and each net gets its own wires back afterwards (``flow/route_held.tcl``). A kept net with a shape on
+   M1 or M2 over a cell that has a net to route is routed again as well. Only where that route leaves markers does the
+   stage route incrementally over the whole die, where kept wires may move, as route repair does.
 
 The SRAMs and pins stay where they are. ``make eco-signoff`` then runs ``signoff run signoff/tsu_eco.toml`` (the same
 locked limits, the updated extraction rules at every corner, and a ``[frozen]`` table that keeps the frozen start's

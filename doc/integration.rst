@@ -15,12 +15,12 @@ Clocks
 - The binner and the fragment front end share ``clk`` with the block and have no deskew. The three blocks stay balanced
   because the block's insertion delay is held under the cap given in the specification, section Clock tree. The chip's tree
   should deliver ``clk`` to the block's pin in step with the clock pins of the binner and the fragment front end.
-- The latency to balance against is the mean arrival at the port registers. On run r13's layout, with sign-off's
-  extraction at SS, the registers' mean clock arrival was 242.2 ps and the latest arrival at any clock pin 340.3 ps.
-  Two port registers of the AXI master lay 72.8 ps from the mean, over the 62.5 ps that the block holds them to, and
-  the rest within it; this is an open miss of the block (r12 before it: 48.6 ps). These are r13's figures before the
-  ECO: each new layout changes them, and the Liberty view of the delivered database carries its own in every
-  clock-to-output and setup arc.
+- The latency to balance against is the mean arrival at the port registers. On run r15's layout, with sign-off's
+  extraction at SS, the registers' mean clock arrival was 242.2 ps and the latest arrival at any clock pin 339.5 ps.
+  Two port registers of the AXI master lay 72.1 ps from the mean, over the 62.5 ps that the block holds them to, and
+  the rest within it; this is an open miss of the block (r12 before the clock leaf split: 48.6 ps). These are r15's
+  figures before the ECO: each new layout changes them, and the Liberty view of the delivered database carries its own
+  in every clock-to-output and setup arc.
 - ``pclk`` is asynchronous to ``clk``. The block crosses every APB access itself.
 - In ``shift`` both clocks run at 100 MHz from the tester.
 

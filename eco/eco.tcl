@@ -46,7 +46,9 @@ proc place {inst} {
 
 set masters [dict create]
 set places [dict create]
+set start_cells [dict create]
 foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
   if {[standard_cell $inst]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [place $inst]
@@ -180,7 +182,7 @@ foreach net_name $::clock_leaf_split_nets {
   dict set stale $net_name 1
 }
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} continue
+  if {[dict exists $start_cells [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -6,9 +6,11 @@
 # around, and afterwards each net gets its own wires back, unchanged.
 #
 # A kept net with a shape on M1 or M2, or a via from them, over a cell that has a net to route (within `halo` um) is
-# routed again as well, since the router could neither move it off that cell's pins nor reach them past it.
+# routed again as well (free_over, the default), since the router can neither move it off that cell's pins nor reach
+# them past it: held so on the ECO of r15, four such nets kept M2 shorts with new nets. The nets to route then get a
+# new global route, since a freed net's old guides no longer meet its pins.
 # Returns the number of markers left. Needs flow/route_incremental.tcl (relax_clock_pin_spacing).
-proc route_held {drc_report halo} {
+proc route_held {drc_report halo {free_over 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo_dbu [expr {round($halo * $dbu)}]
@@ -102,11 +104,14 @@ proc route_held {drc_report halo} {
         }
       }
     }
-    if {$over} {
+    if {$over && $free_over} {
       odb::dbWire_destroy [$net getWire]
       lappend open $net
       incr freed
     } else {
+      if {$over} {
+        incr freed
+      }
       dict set shapes $name $list
     }
   }
@@ -119,6 +124,8 @@ proc route_held {drc_report halo} {
     set wire [$net getWire]
     $wire detach
     dict set wires $name $wire
+    # A held net keeps no guide, or the router takes it for a net to route whose guide misses its pins (DRT-0218).
+    $net clearGuides
     set swire [odb::dbSWire_create $net ROUTED]
     foreach item $list {
       if {[lindex $item 0] eq "via"} {
@@ -132,9 +139,14 @@ proc route_held {drc_report halo} {
     }
     $net setSpecial
   }
-  puts "ROUTE HELD [llength $open] nets to route ($freed of them kept nets over cells to connect),\
-    [dict size $wires] nets held with $count shapes"
+  puts "ROUTE HELD [llength $open] nets to route, [dict size $wires] nets held with $count shapes;\
+    $freed kept nets over cells to connect, [expr {$free_over ? "routed again" : "held"}]"
 
+  # Kept nets freed above have only their first global route's guides, which no longer meet their pins (DRT-0218 on
+  # the ECO of r15): the nets to route, and only they, since the held ones are special now, get a new global route.
+  if {$freed && $free_over} {
+    global_route -congestion_iterations 30
+  }
   relax_clock_pin_spacing
   set failed [catch {
     detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
@@ -157,9 +169,15 @@ proc route_held {drc_report halo} {
 
 # route_changed routes the nets without wires with the kept wires held, and where that leaves markers, routes
 # incrementally over the whole die (flow/route_incremental.tcl), where the router may move kept wires too.
+# With ROUTE_HELD_ONLY=1 in the environment the stage stops after the held route and leaves any markers to the
+# sign-off run's routing and DRC checks, where a whole-die route does not fit the time at hand.
 proc route_changed {drc_report} {
   set markers [route_held $drc_report 0.1]
   if {$markers == 0} {
+    return
+  }
+  if {[info exists ::env(ROUTE_HELD_ONLY)] && $::env(ROUTE_HELD_ONLY) eq "1"} {
+    puts "ROUTE HELD left $markers markers, and ROUTE_HELD_ONLY is set: they stay"
     return
   }
   puts "ROUTE HELD left $markers markers: the layout is routed again incrementally, kept wires free"

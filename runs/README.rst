@@ -5,8 +5,8 @@ Each run that decided something has a record here. Figures come from the flow's 
 slow corner and hold at the fast one, with ideal clocks before the clock tree. The last row is the sign-off run's, on its
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
 shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
-router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 it
-names none.
+router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
+r15 it names none.
 
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
@@ -32,6 +32,7 @@ r12  detailed route, sign-off run, as is    final   +78.1   0.0     -56.5    0  
 r12  route repair, sign-off run             final   +78.1   0.0     -56.5    0         0    17,612        55.8%
 r13  route repair again, sign-off run       final   +78.1   0.0     -2.3     0         0    17,626        55.8%
 r14  parallel leaf split, sign-off run      final   +77.9   0.0     -27.5    0         0    17,641        55.8%
+r15  leaf split, near sinks buffered too   final   +78.0   0.0     -1.7     0         0    17,641        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -50,4 +51,5 @@ Records:
 - r12-closure-rebuild.rst
 - r13-route-repair-scan-and-clock-leaves.rst
 - r14-route-repair-parallel-leaf-split.rst
+- r15-route-repair-leaf-split-near-buffered.rst
 - ci-time.rst: where CI's time goes

@@ -12,23 +12,20 @@ Final layout of run r12 as routed (commit 3b4d9c1), flops by unit: lanes 0 to 3 
 AXI master cyan, registers olive (other cells grey, macros hatched).
 
 **The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
-16 scan chains, its clock tree is built from the `clk` pin, and run r13 is r12's routed layout repaired a second time on
-its extracted parasitics (scan outputs gated by `scan_en`, slow clock leaves split, hold repaired in scan shift too),
-routed again and streamed to GDS. Its whole sign-off run ends in `SIGNOFF FAIL` with 24 checks passed: hold in shift
-from `scan_in[10]`, the clock slew at TT and the scan ports in func, r12's misses, now pass, as do electrical, sdc,
-routing, DRC, LVS and static IR drop (2.42%). The clock leaf split brought two new misses: its buffers sit in series,
-so a port register of the AXI master is clocked 72.8 ps from the mean (limit 62.5 ps) and the latest clock arrival rose
-from 325.1 to 340.3 ps (cap 350, target at freeze 320); and hold is -2.26 ps at FF on two scan hops of a split leaf.
-`constrained` and `exceptions` failed in that run only on pending rows that the repair cleared. Each miss left is in
-`signoff/pending` with its figure and cause. The router's last report on r13 names 36 markers that sign-off's routing,
-DRC and LVS checks do not find (`runs/r13-route-repair-scan-and-clock-leaves.rst`). Route repair had also set the 17
-macros from locked to placed, which the floorplan check reports on r13; the stage now restores only the cells it locked,
-which has not yet run.
+16 scan chains, its clock tree is built from the `clk` pin, and run r15 is r12's routed layout repaired on its extracted
+parasitics (scan outputs gated by `scan_en`, slow clock leaves split behind buffers at their sinks, hold repaired in
+func and in scan shift), routed again with no marker and streamed to GDS. Its whole sign-off run ends in
+`SIGNOFF OPEN` with 26 checks passed; the three misses left are each in `signoff/pending` with figure and cause:
+hold at FF is -1.69 ps on one endpoint, a port register of the AXI master is clocked 72.1 ps after the mean of the
+port registers (limit 62.5 ps), and the latest clock arrival is 339.5 ps, under the 350 ps cap and over the 320 ps
+target at freeze. The last two come from the free register taps' leaf buffers, which the tree builder placed about
+50 um from their sinks: a buffer at the sinks, which the clock slew limit needs, adds a stage and its wire (runs
+r13 to r15, `runs/r15-route-repair-leaf-split-near-buffered.rst`); the fix belongs to the tree stage and needs a new
+route. Routing, DRC, LVS, IR drop (2.42%), electrical, sdc, equivalence and the floorplan check pass.
 
-`make signoff` runs, after the frozen block's sign-off run and own checks, its hand-off views and then the kit-update
-ECO with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`). On r13 the ECO's repair session has
-run (the updated kit's extraction reads setup +65.9 ps, hold -3.0 ps and a latest clock arrival of 346.2 ps before
-repair; 20 cells added); its route, sign-off run and views have not, and no ECO figure after routing exists yet.
+`make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
+with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`), in three phases side by side. The ECO's
+figures are in `doc/eco.rst`.
 
 ## RTL freeze
 
@@ -40,37 +37,38 @@ finding or a failing test. The outline is fixed with it: the die is 282.906 x 20
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 24 checks passed; hold at FF, port-register skew and the insertion target open (signoff/pending) | r13, `signoff run signoff/tsu.toml` at b96cd05 |
-| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r13 sign-off (test=workload) |
-| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.1 ps at SS in func, extracted | r13 sign-off |
-| Hold | 8 ps uncertainty, at FF | **-2.26 ps at FF on 2 endpoints in func and shift (a scan hop on a split clock leaf), missed**; +5.6 ps at TT, +17.0 at SS | r13 sign-off |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 340.3 ps: **under the cap, 20.3 ps over the freeze target** (r12: 325.1 ps); mean arrival at the registers 242.2 ps | r13, `scripts/insertion_delay.tcl` on the sign-off SPEF |
-| Skew at the port registers | within 5% of the period of the mean | **72.8 ps at SS (limit 62.5 ps), 2 of 1,054 registers, missed** (r12: 48.6 ps) | r13 sign-off |
-| Clock slew | <= 60 ps at TT | 57.2 ps, no pin over (r12: 140.0 ps on 66 pins) | r13 sign-off |
-| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit; every port buffered | r13 sign-off |
-| Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | r13 sign-off |
-| Routing, DRC, LVS | no marker, no open or short | sign-off: routing passes, 0 DRC violations beyond the 83,379 stock ones, LVS clean; **the router's own report names 36 markers** | r13 sign-off |
-| Power | reported | 84.56 mW at SS on the workload, 62.63 mW of it in the SRAMs | r13 sign-off |
-| SLVT share | <= 25% of cells | 0.10% (104 SLVT clock buffers of 108,897 cells) | r13, `scripts/slvt_share.py` |
-| Cells banned by the kit update | 0 at every stage | 0 | r13, `scripts/banned_cells.py` |
-| Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | r13 sign-off |
-| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required; **the 17 macros are left placed, not locked, by route repair** | r13, `scripts/check_floorplan.tcl` on the final database |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 840,892 um of wire | r13 sign-off |
-| Netlist against RTL | proved equal | rtl and equiv pass | r13 sign-off |
-| Scan | 16 chains, shifted through | 16 chains pass on r13's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | r13, `make scan-shift-final` |
+| Sign-off | `SIGNOFF PASS` | **`SIGNOFF OPEN`**, 26 checks passed; hold at FF, port-register skew and the insertion target open (signoff/pending) | r15, `signoff run signoff/tsu.toml` at dd09627 |
+| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r15 sign-off (test=workload) |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.0 ps at SS in func, extracted | r15 sign-off |
+| Hold | 8 ps uncertainty, at FF | **-1.69 ps at FF on 1 endpoint in func and shift (a scan hop onto a split clock leaf), missed** (r13: -2.26 ps on 2) | r15 sign-off |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 339.5 ps: **under the cap, 19.5 ps over the freeze target** (r12: 325.1 ps, before the leaf split); mean arrival at the port registers 242.2 ps | r15, `scripts/insertion_delay.tcl` on the sign-off SPEF |
+| Skew at the port registers | within 5% of the period of the mean | **72.1 ps at SS (limit 62.5 ps), 2 of 1,054 registers, missed** (r12: 48.6 ps, before the leaf split) | r15 sign-off |
+| Clock slew | <= 60 ps at TT | 57.6 ps, no pin over (r12: 140.0 ps on 66 pins) | r15 sign-off |
+| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit; every port buffered | r15 sign-off |
+| Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | r15 sign-off |
+| Routing, DRC, LVS | no marker, no open or short | routing passes, 0 DRC violations beyond the 83,393 stock ones, LVS clean; the router's last report names 0 markers | r15 sign-off |
+| Power | reported | 84.59 mW at SS on the workload | r15 sign-off |
+| SLVT share | <= 25% of cells | 0.10% (104 SLVT clock buffers of 109,094 cells) | r15, `scripts/slvt_share.py` |
+| Cells banned by the kit update | 0 at every stage | 0 | r15, `scripts/banned_cells.py` |
+| Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | r15 sign-off |
+| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required; macros locked | r15, `scripts/check_floorplan.tcl` on the final database |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 841,490 um of wire | r15 sign-off |
+| Netlist against RTL | proved equal | rtl and equiv pass | r15 sign-off |
+| Scan | 16 chains, shifted through | 16 chains pass on r15's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | r15, `make scan-shift-final` |
 | Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples | `make xprop` |
-| Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | r13 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | r13 sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r13 sign-off |
+| Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | r15 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | r15 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r15 sign-off |
 
-Run r13 is r12's layout (built through global routing with the flow of commit 3e8705d, routed at commit 155fcdf), taken
-through route repair, its route, the final stage and the sign-off run with the flow and constraints of commit b96cd05
-(SIGNOFF FAIL, recorded in `runs/signoff.csv`). r12's repaired layout and its sign-off run are in
-`runs/r12-closure-rebuild.rst`, r09's in `runs/r09-placed-trunk-and-routing.rst`. The reset-state row is `make xprop`,
-which CI runs at every commit.
+Run r15 is r12's layout (built through global routing with the flow of commit 3e8705d, routed at commit 155fcdf), taken
+through route repair, its route, the final stage and the sign-off run with the flow and constraints of commit dd09627
+(SIGNOFF OPEN, recorded in `runs/signoff.csv`). Since the constraints changed after r12's route (commit b96cd05), a
+clean `make signoff` rebuilds every stage and has not yet run. r13 and r14 are in `runs/`, r12's repaired layout and
+its sign-off run in `runs/r12-closure-rebuild.rst`. The reset-state row is `make xprop`, which CI runs at every commit.
 
-Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r13 in
-`runs/signoff.csv`. The layout picture is r12's as routed, before either route repair; r13 has no picture yet.
+Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r15 in
+`runs/signoff.csv`. The layout picture is r12's as routed, before route repair; r15 adds 397 cells and reroutes 768
+nets of it, and has no picture of its own yet.
 
 ## Known weaknesses
 
@@ -123,12 +121,14 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
   opens.
-- Insertion delay reads 340.3 ps on r13's layout, under the 350 ps cap but 20.3 ps over the 320 ps target at freeze
+- Insertion delay reads 339.5 ps on r15's layout, under the 350 ps cap but 19.5 ps over the 320 ps target at freeze
   that was to leave room for the kit update's wire capacitance (325.1 ps on r12 before the clock leaf split). The
-  updated kit's extraction of r13 reads 346.2 ps before the ECO's repair, 3.8 ps under the cap.
-- Detailed routing of r12 took 3 h 24 min at a peak of 43.0 GB, and every pass of an incremental route covers the
-  whole die in about 50 minutes at 40 to 42 GB, so two routes cannot share the machine, and a whole `make signoff`
-  with the ECO may not fit in one working day.
+  updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, 4.6 ps under the cap.
+- Detailed routing of r12 took 3 h 24 min at a peak of 43.0 GB, and each incremental route of route repair covers the
+  whole die in about 1 h 40 min at 42 to 43 GB (r14, r15), so two routes cannot share the machine. The ECO's route now
+  holds every kept wire (`flow/route_held.tcl`) and routes only the changed nets; route repair does not use it yet.
+  A whole `make signoff` from a clean checkout, with both routes of the frozen block, is estimated at about 7 hours
+  and has not run.
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
