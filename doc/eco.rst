@@ -29,11 +29,8 @@ The ECO
    buffers clock leaf nets whose far pins miss the clock slew limit, repairs setup and hold in func, and hold again in
    scan shift. Only new and resized cells move: every other cell is locked around legalization. Nets that gained, lost
    or moved a pin lose their wires; every other net keeps its frozen wires.
-2. ``eco/eco_route.tcl`` routes those nets again, fills the gaps, extracts the ECO database with the updated rules and
-   reports it. The route holds every kept net's wires: for the router they become special wires, which it keeps and
-   routes around, and each net gets its own wires back afterwards (``flow/route_held.tcl``). A kept net with a shape on
-   M1 or M2 over a cell that has a net to route is routed again as well. Only where that route leaves markers does the
-   stage route incrementally over the whole die, where kept wires may move, as route repair does.
+2. ``eco/eco_route.tcl`` routes those nets again (incrementally, over the whole die, as route repair does), fills the
+   gaps, extracts the ECO database with the updated rules and reports it.
 
 The SRAMs and pins stay where they are. ``make eco-signoff`` then runs ``signoff run signoff/tsu_eco.toml`` (the same
 locked limits, the updated extraction rules at every corner, and a ``[frozen]`` table that keeps the frozen start's
@@ -43,20 +40,28 @@ and the ECO's hand-off views.
 Figures
 -------
 
-The ECO has not yet run to a routed database on ``tsu``, so this note has no figure after it. Before it:
+The ECO has not yet run to a routed database on ``tsu``, so this note has no figure after it. Before it, on r15, the
+best routed layout of the frozen block (``runs/r15-route-repair-leaf-split-near-buffered.rst``):
 
 =========================  ======================================  ========================================
 Figure                     frozen block, installed kit             frozen block, updated kit
 =========================  ======================================  ========================================
-setup slack, func, SS      +78.1 ps (sign-off run of r13)          +65.9 ps (ECO's extraction, slow corner)
-hold slack, func, FF       -2.26 ps (sign-off run of r13)          -3.0 ps (ECO's extraction, fast corner)
-latest clock arrival, clk  340.3 ps (insertion-delay script, r13)  346.2 ps (ECO's extraction)
+setup slack, func, SS      +78.0 ps (sign-off run of r15)          +65.8 ps (ECO's extraction, slow corner)
+hold slack, func, FF       -1.69 ps (sign-off run of r15)          -1.5 ps (ECO's extraction, fast corner)
+latest clock arrival, clk  339.5 ps (insertion-delay script, r15)  345.4 ps (ECO's extraction)
 =========================  ======================================  ========================================
 
-The right-hand column comes from ``eco/eco.tcl``'s own extraction of r13 with the updated rules and the kit's
-per-cut via resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``); the flow's extraction agreed with
-sign-off's within 0.1 ps on r12. Its repair session on r13 then added 20 cells and resized none (0.02% of the 108,897
-frozen standard cells; the limit is 8%): 4 buffers on the 3 clock leaf nets that the higher capacitance took over the
-slew limit, hold buffers for func, and hold buffers for shift (-7.1 ps before, +5.0 ps after, in the flow's view);
-39 nets were to be routed again. The ECO's route, its sign-off run, its changed-instance share from that run and its
-insertion delay on the sign-off SPEF are still to come.
+The right-hand column comes from ``eco/eco.tcl``'s own extraction of r15 with the updated rules and the kit's per-cut
+via resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``). Its repair session on r15 then added 67
+cells and resized and removed none: 67 of the 109,094 frozen standard cells, 0.06% against the 8% limit. Its log names 9
+buffers on the 4 clock leaf nets that the higher capacitance took over the slew limit, 12 hold buffers for func and 5
+for shift (shift hold -0.7 ps before, +8.0 ps after, in the flow's view), and no slew repair; it does not itemize the
+other 41 cells. 124 nets were to be routed again.
+
+The first repair session on r15 read the SRAMs' 3,500 nets from placement, since it took every net of a cell outside
+its standard-cell list for a changed one, and added 118 cells; the session now drops from the SPEF only the nets of
+cells it made. The route of the 124 nets with every other wire held (``flow/route_held.tcl``) reached no marker in
+24 minutes, after two attempts that stopped on stale guides (DRT-0218) and left four M2 shorts between new nets and
+held ones, and then crashed writing its result into the database; the stage routes incrementally over the whole die
+instead, which takes about 1 h 40 min and did not fit the session. The ECO's route, its sign-off run, its
+changed-instance share from that run and its insertion delay on the sign-off SPEF are still to come.

@@ -1,4 +1,10 @@
 # ROUTE WITH THE KEPT WIRES HELD
+# Not used by any stage yet. On the ECO of r15 (124 nets to route, 989 kept nets over the new cells freed) it routed
+# to 0 markers in 24 minutes, against about 1 h 40 min for an incremental route over the whole die, and then stopped
+# with a segmentation fault as the router wrote its pin access points back into the database
+# (odb::dbITerm::setAccessPoint, from drt::io::Writer::updateDbAccessPoints). A session that reads the layout from
+# its DEF, and splices the routed nets back, is the next thing to try.
+#
 # An incremental detailed route on a routed layout takes the router over the whole die, whatever it has to route: on
 # this block, 8 minutes of pin access and two passes of about 45 minutes each, with 40 GB, for 382 nets (run r13), and
 # a pin without an access point on a kept net began it all again. route_held routes only the nets without wires. Every

@@ -62,3 +62,12 @@ The hold miss sits on another split leaf (``clknet_2_2__leaf_clknet_free_14``'s 
 buffer at FF). The repair timed that new leaf from placement with the 8 ps margin, and the routed leaf came out later.
 A hold round on the routed and extracted layout, as its own stage after route repair, would close it. Each such round
 costs another route, unless the route holds the kept wires (``flow/route_held.tcl``), which is the ECO's route now.
+
+Hand-off views of r15
+---------------------
+
+``make views`` on r15's final database (LEF, netlist, SPEF at slow, typical and fast, a Liberty for each corner,
+each in a session of its own, and the SDC of both modes) took 8 minutes, 08:28 to 08:36, into ``build/tsu/views/``.
+Each view was then checked once with ``scripts/check_views.tcl`` (the sessions that ``make views-check`` runs, called
+one by one): the LEF has no difference over 1,102 pins, the netlist none over 109,111 instances and 395,433 pins, and
+each Liberty none over 2,897 arc values within 1.0 ps at its corner.

@@ -24,8 +24,11 @@ r13 to r15, `runs/r15-route-repair-leaf-split-near-buffered.rst`); the fix belon
 route. Routing, DRC, LVS, IR drop (2.42%), electrical, sdc, equivalence and the floorplan check pass.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
-with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`), in three phases side by side. The ECO's
-figures are in `doc/eco.rst`.
+with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`), in three phases side by side; the phased
+target itself has not yet run. The frozen block's views were built from r15 and checked (`runs/r15-route-repair-leaf-split-near-buffered.rst`).
+On r15 the ECO's repair session has run (67 cells added, 0.06% of the frozen cells; the updated kit reads setup
++65.8 ps, hold -1.5 ps and a latest clock arrival of 345.4 ps before repair); its route, sign-off run and views have
+not, so no ECO figure after routing exists yet (`doc/eco.rst`). There is no release 1.0.
 
 ## RTL freeze
 
