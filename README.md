@@ -6,10 +6,10 @@ tiles to the fragment front end in arrival order. Tiles of more than 256 entries
 256-bit AXI4 master and merge them back. The block is one flat level, `tsu`, on ASAP7 at 800 MHz, with 17 SRAM macros and
 an APB register port on its own 100 MHz clock.
 
-![Final layout of tsu, run r12](runs/r12-routed.png)
+![Final layout of tsu, run r15](runs/r15-routed.png)
 
-Final layout of run r12 as routed (commit 3b4d9c1), flops by unit: lanes 0 to 3 in blue, orange, green and red, distributor purple, egress pink,
-AXI master cyan, registers olive (other cells grey, macros hatched).
+Final layout of run r15 after route repair (commit dd09627), flops by unit: lanes 0 to 3 in blue, orange, green and red,
+distributor purple, egress pink, AXI master cyan, registers olive (other cells grey, macros hatched).
 
 **The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
 16 scan chains, its clock tree is built from the `clk` pin, and run r15 is r12's routed layout repaired on its extracted
@@ -70,8 +70,7 @@ clean `make signoff` rebuilds every stage and has not yet run. r13 and r14 are i
 its sign-off run in `runs/r12-closure-rebuild.rst`. The reset-state row is `make xprop`, which CI runs at every commit.
 
 Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r15 in
-`runs/signoff.csv`. The layout picture is r12's as routed, before route repair; r15 adds 397 cells and reroutes 768
-nets of it, and has no picture of its own yet.
+`runs/signoff.csv`; the layout picture is r15's (`make picture`).
 
 ## Known weaknesses
 
