@@ -1,9 +1,10 @@
 # ROUTE WITH THE KEPT WIRES HELD
-# Not used by any stage yet. On the ECO of r15 (124 nets to route, 989 kept nets over the new cells freed) it routed
-# to 0 markers in 24 minutes, against about 1 h 40 min for an incremental route over the whole die, and then stopped
-# with a segmentation fault as the router wrote its pin access points back into the database
-# (odb::dbITerm::setAccessPoint, from drt::io::Writer::updateDbAccessPoints). A session that reads the layout from
-# its DEF, and splices the routed nets back, is the next thing to try.
+# Route repair, the closing stage and the ECO route their changed nets so (route_changed, below). On the ECO of r15
+# (1,117 nets to route, 989 of them kept nets over the new cells) it routed to 0 markers in 26 minutes with 24 GB,
+# against about 1 h 40 min and 42 GB for an incremental route over the whole die. Its first such run crashed as the
+# router wrote its pin access points back into the database (odb::dbITerm::setAccessPoint, from
+# drt::io::Writer::updateDbAccessPoints): the database held the first route's access points beside cells without
+# any. The router now works out every cell's pin access afresh (clear_pin_access).
 #
 # An incremental detailed route on a routed layout takes the router over the whole die, whatever it has to route: on
 # this block, 8 minutes of pin access and two passes of about 45 minutes each, with 40 GB, for 382 nets (run r13), and
@@ -154,6 +155,7 @@ proc route_held {drc_report halo {free_over 1}} {
     global_route -congestion_iterations 30
   }
   relax_clock_pin_spacing
+  clear_pin_access
   set failed [catch {
     detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
   } message]
@@ -188,4 +190,43 @@ proc route_changed {drc_report} {
   }
   puts "ROUTE HELD left $markers markers: the layout is routed again incrementally, kept wires free"
   route_incremental $drc_report
+}
+
+
+# PIN ACCESS FROM THE START
+# A routed database keeps the router's pin access points: each cell's master has a table of them, and each placed
+# cell an index into it. Cells that the repair made or resized have no index. With both kinds in one layout, the
+# router finished the held route on r15's ECO and then crashed as it wrote its new access points back into the
+# database (dbITerm::setAccessPoint). So every table and index is cleared first, and the router works out the pin
+# access of every cell again, as it does on a placed layout. No shape changes.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set top -1
+  foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    if {$index > $top} {
+      set top $index
+    }
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  set mpins 0
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $top} {incr index} {
+          $mpin clearPinAccess $index
+        }
+        incr mpins
+      }
+    }
+  }
+  # Clearing a pin's table frees its access points, so the block's list is read only now.
+  set left 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr left
+  }
+  puts "ROUTE pin access cleared: [dict size $masters] masters, $mpins pins, tables 0 to $top, $left further points"
 }
