@@ -11,7 +11,7 @@ OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 PYTHON   = python3
 LOGS     = $(BUILD)/logs
 
-.PHONY: test synth floorplan pdn global-place place cts global-route route route-repair route-fix final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture
+.PHONY: test synth floorplan pdn global-place place cts global-route route route-repair final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture
 
 # INPUT STAMPS
 # Each stage depends on a stamp of its inputs' content, so a fresh checkout with new file dates rebuilds nothing.
@@ -32,9 +32,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/clock_cells.tcl flow/report.tcl constr
 $(eval $(call stamp,global_route,flow/global_route.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route,flow/detail_route.tcl))
 $(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/scan_out_gate.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
-$(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_held.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
-$(eval $(call stamp,route_fix,flow/route_extract.tcl flow/route_fix.tcl flow/route_edit.tcl flow/clock_lift.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
-$(eval $(call stamp,route_fix_route,flow/route_fix_route.tcl flow/route_held.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
+$(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
 $(eval $(call stamp,final,flow/final.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
@@ -69,7 +67,6 @@ cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 route-repair: $(BUILD)/route_repaired.odb
-route-fix: $(BUILD)/route_closed.odb
 final: $(BUILD)/final/tsu.odb
 gds: $(BUILD)/final/tsu.gds
 
@@ -106,24 +103,7 @@ $(BUILD)/route_repair_placed.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
 $(BUILD)/route_repaired.odb: $(BUILD)/route_repair_placed.odb $(STAMPS)/route_repair_route.sha
 	openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_repair_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log
 
-# The closing ECO, in two rounds (flow/route_fix.tcl). First the layout after route repair is extracted in a session of
-# its own, late port registers get their clock one stage earlier, hold is repaired on those parasitics, and the nets it
-# changed are routed again; then the same on that routed layout, without the lifts.
-$(BUILD)/route_fix_placed.odb: $(BUILD)/route_repaired.odb $(STAMPS)/route_fix.sha
-	ROUTE_EXTRACT=route_repaired $(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/route_repaired_extract.log
-	ROUTE_FIX_ROUND=fix $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(LOGS)/route_fix.log
-
-$(BUILD)/route_fixed.odb: $(BUILD)/route_fix_placed.odb $(STAMPS)/route_fix_route.sha
-	ROUTE_FIX_ROUND=fix openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_fix_route.tcl 2>&1 | tee $(LOGS)/route_fix_route.log
-
-$(BUILD)/route_close_placed.odb: $(BUILD)/route_fixed.odb $(STAMPS)/route_fix.sha
-	ROUTE_EXTRACT=route_fixed $(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/route_fixed_extract.log
-	ROUTE_FIX_ROUND=close $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(LOGS)/route_close.log
-
-$(BUILD)/route_closed.odb: $(BUILD)/route_close_placed.odb $(STAMPS)/route_fix_route.sha
-	ROUTE_FIX_ROUND=close openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_fix_route.tcl 2>&1 | tee $(LOGS)/route_close_route.log
-
-$(BUILD)/final/tsu.odb: $(BUILD)/route_closed.odb $(STAMPS)/final.sha
+$(BUILD)/final/tsu.odb: $(BUILD)/route_repaired.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # GDS

@@ -16,13 +16,12 @@ foreach key {added removed resized swapped frozen nets_to_route} {
 }
 
 # ROUTE
-# The changed nets are routed with every kept wire held (flow/route_held.tcl): on r15's ECO, 0 markers in 26 minutes
-# and 24 GB, against about 1 h 40 min and 42 GB for an incremental route over the whole die, which stays the fallback
-# where the held route leaves markers.
+# The changed nets are routed incrementally over the whole die, as route repair routes. (A route that holds the kept
+# wires, flow/route_held.tcl, reached no marker on r15's ECO in 24 minutes but crashed writing its result into the
+# database, so it is not used.)
 source flow/route_incremental.tcl
-source flow/route_held.tcl
 if {[dict get $cells nets_to_route] > 0} {
-  route_changed $build/reports/eco_drc.rpt
+  route_incremental $build/reports/eco_drc.rpt
 }
 puts "ECO route markers [detailed_route_num_drvs]"
 

@@ -1,10 +1,13 @@
 # ROUTE WITH THE KEPT WIRES HELD
-# Route repair, the closing stage and the ECO route their changed nets so (route_changed, below). On the ECO of r15
-# (1,117 nets to route, 989 of them kept nets over the new cells) it routed to 0 markers in 26 minutes with 24 GB,
-# against about 1 h 40 min and 42 GB for an incremental route over the whole die. Its first such run crashed as the
-# router wrote its pin access points back into the database (odb::dbITerm::setAccessPoint, from
-# drt::io::Writer::updateDbAccessPoints): the database held the first route's access points beside cells without
-# any. The router now works out every cell's pin access afresh (clear_pin_access).
+# Not used by any stage: its routes are not clean. On the ECO of r15 (1,117 nets to route, 989 of them kept nets over
+# the new cells) it routed to 0 markers in 26 minutes with 24 GB, against about 1 h 40 min and 42 GB for an
+# incremental route over the whole die, once the router worked out every cell's pin access afresh (clear_pin_access;
+# before that it crashed writing its access points back, in odb::dbITerm::setAccessPoint, with the first route's
+# access points beside cells that had none). But in run r16 (commit b86f684), whose closing stage routed 816 nets so
+# to 0 markers in 39 minutes, sign-off's routing check found 300 violations (corner spacing on M2 to M5, end-of-line
+# rules on M4 and M5, one M4 spacing) and its DRC 91 (M2.S.6, M3.S.6, M4.S.2), between new wires and held ones: the
+# router does not check its wires against the held nets' special wires by every rule it applies between nets. Route
+# repair and the ECO therefore route incrementally over the whole die (flow/route_incremental.tcl).
 #
 # An incremental detailed route on a routed layout takes the router over the whole die, whatever it has to route: on
 # this block, 8 minutes of pin access and two passes of about 45 minutes each, with 40 GB, for 382 nets (run r13), and

@@ -1,7 +1,6 @@
 # ROUTE AFTER REPAIR
-# The nets that route repair changed, and the kept nets over its new cells, are routed again with every other wire
-# held (flow/route_held.tcl); where that leaves markers, the layout is routed again incrementally with the kept wires
-# free. A repair that changed nothing leaves nothing to route.
+# The nets that route repair changed, and the kept nets beside its new cells, are routed again; every other net keeps
+# its wires. A repair that changed nothing leaves nothing to route.
 source flow/setup.tcl
 read_db $build/route_repair_placed.odb
 restrict_cells
@@ -14,8 +13,7 @@ if {![regexp {^nets_to_route (\d+)\s*$} $count -> nets]} {
 }
 if {$nets > 0} {
   source flow/route_incremental.tcl
-  source flow/route_held.tcl
-  route_changed $build/reports/route_repair_drc.rpt
+  route_incremental $build/reports/route_repair_drc.rpt
   puts "ROUTE REPAIR markers [detailed_route_num_drvs]"
 } else {
   puts "ROUTE REPAIR nothing to route"

@@ -33,3 +33,10 @@ net (the scan enable has 25,220 pins) is buffered from scratch; which nets take 
 
 So CI is still 20 minutes over its aim. Most of it is that one repair, and then the early sign-off run, which must
 follow the placement.
+
+Trial of 2026-12-25: is the scan enable the repair's time? Two copies of the global placement stage ran side by side on
+r12's power-grid database (4 threads each, beside a held route on 8 threads): the stage as committed, and the same
+with ``set_dont_touch`` on the ``scan_en`` net (25,220 pins) through both placement passes, so that the placer's repair
+could not buffer it. After 17 minutes the committed copy had ended its repair (625 cells resized, 3,331 buffers in
+881 nets, as before) and the trial was still in its own, so the scan enable is not where the time goes, and the trial
+was stopped. Which nets do take it is still not measured.
