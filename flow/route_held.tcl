@@ -5,9 +5,10 @@
 # before that it crashed writing its access points back, in odb::dbITerm::setAccessPoint, with the first route's
 # access points beside cells that had none). But in run r16 (commit b86f684), whose closing stage routed 816 nets so
 # to 0 markers in 39 minutes, sign-off's routing check found 300 violations (corner spacing on M2 to M5, end-of-line
-# rules on M4 and M5, one M4 spacing) and its DRC 91 (M2.S.6, M3.S.6, M4.S.2), between new wires and held ones: the
-# router does not check its wires against the held nets' special wires by every rule it applies between nets. Route
-# repair and the ECO therefore route incrementally over the whole die (flow/route_incremental.tcl).
+# rules on M4 and M5, one M4 spacing) and its DRC 91 (M2.S.6, M3.S.6, M4.S.2), none of which the router had reported.
+# Only 6 of the 296 routing violations name one of the 78 nets that the stage changed; which of the others the route
+# had freed (738 kept nets over new cells) was not traced. Route repair and the ECO therefore route incrementally over
+# the whole die (flow/route_incremental.tcl).
 #
 # An incremental detailed route on a routed layout takes the router over the whole die, whatever it has to route: on
 # this block, 8 minutes of pin access and two passes of about 45 minutes each, with 40 GB, for 382 nets (run r13), and
