@@ -6,7 +6,7 @@ slow corner and hold at the fast one, with ideal clocks before the clock tree. T
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
 shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
-r15 it names none.
+r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations.
 
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
@@ -33,6 +33,7 @@ r12  route repair, sign-off run             final   +78.1   0.0     -56.5    0  
 r13  route repair again, sign-off run       final   +78.1   0.0     -2.3     0         0    17,626        55.8%
 r14  parallel leaf split, sign-off run      final   +77.9   0.0     -27.5    0         0    17,641        55.8%
 r15  leaf split, near sinks buffered too   final   +78.0   0.0     -1.7     0         0    17,641        55.8%
+r16  closing stage, kept wires held       final   +78.2   0.0     -10.4    0         91   17,644        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
 
 Records:
@@ -52,4 +53,5 @@ Records:
 - r13-route-repair-scan-and-clock-leaves.rst
 - r14-route-repair-parallel-leaf-split.rst
 - r15-route-repair-leaf-split-near-buffered.rst
+- r16-closing-stage-held-route.rst
 - ci-time.rst: where CI's time goes
