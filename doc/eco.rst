@@ -40,28 +40,32 @@ and the ECO's hand-off views.
 Figures
 -------
 
-The ECO has not yet run to a routed database on ``tsu``, so this note has no figure after it. Before it, on r15, the
-best routed layout of the frozen block (``runs/r15-route-repair-leaf-split-near-buffered.rst``):
+The ECO ran on r15, the best routed layout of the frozen block (``runs/r15-route-repair-leaf-split-near-buffered.rst``),
+with the flow of commit e2044e3; its record is ``runs/r15-eco.rst``.
 
-=========================  ======================================  ========================================
-Figure                     frozen block, installed kit             frozen block, updated kit
-=========================  ======================================  ========================================
-setup slack, func, SS      +78.0 ps (sign-off run of r15)          +65.8 ps (ECO's extraction, slow corner)
-hold slack, func, FF       -1.69 ps (sign-off run of r15)          -1.5 ps (ECO's extraction, fast corner)
-latest clock arrival, clk  339.5 ps (insertion-delay script, r15)  345.4 ps (ECO's extraction)
-=========================  ======================================  ========================================
+==========================  ===================================  ===================================  ==================================
+Figure                      frozen block, installed kit          frozen block, updated kit, before    ECO database, updated kit, after
+==========================  ===================================  ===================================  ==================================
+setup slack, func, SS       +78.0 ps (sign-off run of r15)       +65.8 ps (ECO's extraction, slow)    +65.8 ps (ECO sign-off run)
+hold slack, func, FF        -1.69 ps (sign-off run of r15)       -1.5 ps (ECO's extraction, fast)     +3.84 ps (ECO sign-off run)
+latest clock arrival, clk   339.5 ps (insertion-delay script,    345.4 ps (ECO's extraction)          345.4 ps (insertion-delay script
+                            r15's sign-off SPEF)                                                      on the ECO sign-off SPEF)
+changed standard cells      n/a                                  n/a                                  67 of 109,094, 0.06% (limit 8%)
+==========================  ===================================  ===================================  ==================================
 
-The right-hand column comes from ``eco/eco.tcl``'s own extraction of r15 with the updated rules and the kit's per-cut
-via resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``). Its repair session on r15 then added 67
-cells and resized and removed none: 67 of the 109,094 frozen standard cells, 0.06% against the 8% limit. Its log names 9
-buffers on the 4 clock leaf nets that the higher capacitance took over the slew limit, 12 hold buffers for func and 5
-for shift (shift hold -0.7 ps before, +8.0 ps after, in the flow's view), and no slew repair; it does not itemize the
-other 41 cells. 124 nets were to be routed again.
+The middle column comes from ``eco/eco.tcl``'s own extraction of r15 with the updated rules and the kit's per-cut via
+resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``). The repair session added 67 cells and resized
+and removed none. Its log names 9 buffers on the 4 clock leaf nets that the higher capacitance took over the slew
+limit, 12 hold buffers for func and 5 for shift (shift hold -0.7 ps before, +8.0 ps after, in the flow's view), and no
+slew repair; it does not itemize the other 41 cells. 124 nets were routed again, incrementally over the whole die, in
+1 h 41 min at a peak of 45.1 GB: 192 markers after the first pass, then 10, 14 and 0. The flow's report after the
+ECO reads setup +65.8 ps at the slow corner and hold +3.8 ps at the fast one. The changed-instance share is
+``scripts/changed_cells.py`` on the ECO sign-off run's report against the frozen DEF (``make eco-changed-cells``), and
+sign-off's own ``frozen`` check reads the same 0.06%.
 
-The first repair session on r15 read the SRAMs' 3,500 nets from placement, since it took every net of a cell outside
-its standard-cell list for a changed one, and added 118 cells; the session now drops from the SPEF only the nets of
-cells it made. The route of the 124 nets with every other wire held (``flow/route_held.tcl``) reached no marker in
-24 minutes, after two attempts that stopped on stale guides (DRT-0218) and left four M2 shorts between new nets and
-held ones, and then crashed writing its result into the database; the stage routes incrementally over the whole die
-instead, which takes about 1 h 40 min and did not fit the session. The ECO's route, its sign-off run, its
-changed-instance share from that run and its insertion delay on the sign-off SPEF are still to come.
+The ECO's sign-off run (``signoff run signoff/tsu_eco.toml -j 8 --record``) passes 28 checks, the ``frozen`` check among
+them, and fails ``clocks``: the frozen block's port-register skew, carried through the kit update, reads 75.1, 69.5 and
+66.3 ps at SS, TT and FF against 62.5, with ``u_axi_master.fetch_data_valid[3]`` at 320.0 ps against the mean of
+244.9 ps at SS (r15: 314.3 and 242.2). The ECO sizes and buffers and leaves the frozen clock tree as it is, so the
+fix is the frozen block's (``signoff/pending``). The insertion delay, 345.4 ps, stays under the 350 ps cap by 4.6 ps;
+the 320 ps target at freeze was meant to leave a wider margin.

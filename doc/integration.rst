@@ -18,9 +18,10 @@ Clocks
 - The latency to balance against is the mean arrival at the port registers. On run r15's layout, with sign-off's
   extraction at SS, the registers' mean clock arrival was 242.2 ps and the latest arrival at any clock pin 339.5 ps.
   Two port registers of the AXI master lay 72.1 ps from the mean, over the 62.5 ps that the block holds them to, and
-  the rest within it; this is an open miss of the block (r12 before the clock leaf split: 48.6 ps). These are r15's
-  figures before the ECO: each new layout changes them, and the Liberty view of the delivered database carries its own
-  in every clock-to-output and setup arc.
+  the rest within it; this is an open miss of the block (r12 before the clock leaf split: 48.6 ps). On the ECO
+  database, with the updated kit's extraction at SS, the mean is 244.9 ps, the latest arrival 345.4 ps, and the same
+  register lies 75.1 ps from the mean (the ECO of r15). Each new layout changes these figures, and the Liberty
+  view of the delivered database carries its own in every clock-to-output and setup arc.
 - ``pclk`` is asynchronous to ``clk``. The block crosses every APB access itself.
 - In ``shift`` both clocks run at 100 MHz from the tester.
 

@@ -19,6 +19,8 @@ keep = ["logic", "pins", "pin_order", "outline", "placement", "ports"]
 
 # UPDATED KIT
 # Every corner is extracted with the kit update's rules.
+# except and reason: written by eco/frozen_except.py from the ECO run; do not edit by hand.
+
 [[corner]]
 name = "SS"
 role = "slow"

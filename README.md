@@ -23,12 +23,18 @@ target at freeze. The last two come from the free register taps' leaf buffers, w
 r13 to r15, `runs/r15-route-repair-leaf-split-near-buffered.rst`); the fix belongs to the tree stage and needs a new
 route. Routing, DRC, LVS, IR drop (2.42%), electrical, sdc, equivalence and the floorplan check pass.
 
+The kit-update ECO (`eco/`, `signoff/tsu_eco.toml`, `doc/eco.rst`) has run on r15: 67 cells added, 0.06% of the
+frozen cells against the 8% limit, routed again with no marker (`runs/r15-eco.rst`). Its sign-off run passes 28 checks,
+hold at FF (+3.84 ps) and the `frozen` check among them, and fails only the port-register skew that it carries from
+the frozen block: 75.1 ps at SS, in `signoff/pending` as the ECO's rows. Its latest clock arrival is 345.4 ps, within
+the 350 ps cap. Both view sets are built and checked. A trial closing stage after route repair (r16) lifted late port
+registers' clocks and routed with the kept wires held, and failed sign-off
+(`runs/r16-closing-stage-held-route.rst`), so r15 stays the frozen block's best layout.
+
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
-with its own sign-off run, checks and views (`eco/`, `signoff/tsu_eco.toml`), in three phases side by side; the phased
-target itself has not yet run. The frozen block's views were built from r15 and checked (`runs/r15-route-repair-leaf-split-near-buffered.rst`).
-On r15 the ECO's repair session has run (67 cells added, 0.06% of the frozen cells; the updated kit reads setup
-+65.8 ps, hold -1.5 ps and a latest clock arrival of 345.4 ps before repair); its route, sign-off run and views have
-not, so no ECO figure after routing exists yet (`doc/eco.rst`). There is no release 1.0.
+with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
+checkout: with three routes it takes about 8 h 45 min (see Known weaknesses), so every figure here comes from stages
+run one at a time on r12's route. There is no release 1.0.
 
 ## RTL freeze
 
@@ -126,11 +132,13 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
 - Insertion delay reads 339.5 ps on r15's layout, under the 350 ps cap but 19.5 ps over the 320 ps target at freeze
   that was to leave room for the kit update's wire capacitance (325.1 ps on r12 before the clock leaf split). The
   updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, 4.6 ps under the cap.
-- Detailed routing of r12 took 3 h 24 min at a peak of 43.0 GB, and each incremental route of route repair covers the
-  whole die in about 1 h 40 min at 42 to 43 GB (r14, r15), so two routes cannot share the machine. The ECO's route now
-  holds every kept wire (`flow/route_held.tcl`) and routes only the changed nets; route repair does not use it yet.
-  A whole `make signoff` from a clean checkout, with both routes of the frozen block, is estimated at about 7 hours
-  and has not run.
+- Routing time rules out a clean `make signoff` within one working session of this machine. Detailed routing of r12
+  took 3 h 24 min at a peak of 43.0 GB. The incremental route of route repair covers the whole die in about 1 h 40 min
+  at 42 to 43 GB (r14, r15), and so does the ECO's. Two routes therefore cannot share the machine, and the whole
+  target, with the stages before routing (about 55 minutes), both sign-off runs and both view sets, comes to about
+  8 h 45 min. It has not run. A route that holds the kept wires and routes only the changed nets took 26 to 39 minutes
+  (`flow/route_held.tcl`), but on r16 it left 296 routing and 91 DRC violations that its router did not report
+  (`runs/r16-closing-stage-held-route.rst`), so no stage uses it.
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
