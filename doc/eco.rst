@@ -67,5 +67,6 @@ The ECO's sign-off run (``signoff run signoff/tsu_eco.toml -j 8 --record``) pass
 them, and fails ``clocks``: the frozen block's port-register skew, carried through the kit update, reads 75.1, 69.5 and
 66.3 ps at SS, TT and FF against 62.5, with ``u_axi_master.fetch_data_valid[3]`` at 320.0 ps against the mean of
 244.9 ps at SS (r15: 314.3 and 242.2). The ECO sizes and buffers and leaves the frozen clock tree as it is, so the
-fix is the frozen block's (``signoff/pending``). The insertion delay, 345.4 ps, stays under the 350 ps cap by 4.6 ps;
+fix is the frozen block's. With those misses in ``signoff/pending``, a second run ends in ``SIGNOFF OPEN`` (28 passed;
+open: clocks). The insertion delay, 345.4 ps, stays under the 350 ps cap by 4.6 ps;
 the 320 ps target at freeze was meant to leave a wider margin.

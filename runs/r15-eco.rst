@@ -39,7 +39,12 @@ power, wire, cell area          84.89 mW, 841,610 um, 17,648.3 um2              
 ==============================  ===================================================  ==============================
 
 The three port-skew misses now stand in ``signoff/pending`` as the ECO's rows. A second run of the same command,
-which reads them, was started after them.
+with them in place, 29 minutes::
+
+    SIGNOFF OPEN tsu_eco (not signed off): 28 passed; open: clocks
+
+Its figures equal the first run's. Clock slew reads 56.1 ps at TT, and the static IR drop 2.42% (15.3 mV) on VDD and
+2.29% on VSS.
 
 Own checks on the ECO
 ---------------------
@@ -56,4 +61,7 @@ Hand-off views
 --------------
 
 The ECO's views (LEF, netlist, SPEF and Liberty at slow, typical and fast, each in a session of its own with the
-updated kit's rules, and the SDC of both modes) were built in 9 minutes into ``build/tsu_eco/views/``.
+updated kit's rules, and the SDC of both modes) were built in 9 minutes into ``build/tsu_eco/views/``. Each was then
+checked once with ``scripts/check_views.tcl`` against the ECO database (the sessions of ``make eco-views-check``, called
+one by one). The LEF showed no difference over 1,102 pins, and the netlist none over 109,178 instances and 395,567 pins.
+Each Liberty showed none over 2,897 arc values within 1.0 ps at its corner (slow, typical, fast).

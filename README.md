@@ -27,7 +27,7 @@ The kit-update ECO (`eco/`, `signoff/tsu_eco.toml`, `doc/eco.rst`) has run on r1
 frozen cells against the 8% limit, routed again with no marker (`runs/r15-eco.rst`). Its sign-off run passes 28 checks,
 hold at FF (+3.84 ps) and the `frozen` check among them, and fails only the port-register skew that it carries from
 the frozen block: 75.1 ps at SS, in `signoff/pending` as the ECO's rows. Its latest clock arrival is 345.4 ps, within
-the 350 ps cap. Both view sets are built and checked. A trial closing stage after route repair (r16) lifted late port
+the 350 ps cap. A second sign-off run with those rows ends in `SIGNOFF OPEN`. Both view sets are built and checked. A trial closing stage after route repair (r16) lifted late port
 registers' clocks and routed with the kept wires held, and failed sign-off
 (`runs/r16-closing-stage-held-route.rst`), so r15 stays the frozen block's best layout.
 
@@ -44,30 +44,32 @@ finding or a failing test. The outline is fixed with it: the die is 282.906 x 20
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
+| Target | Required | Frozen block, run r15 | ECO of r15 |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | **`SIGNOFF OPEN`**, 26 checks passed; hold at FF, port-register skew and the insertion target open (signoff/pending) | r15, `signoff run signoff/tsu.toml` at dd09627 |
-| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | r15 sign-off (test=workload) |
-| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.0 ps at SS in func, extracted | r15 sign-off |
-| Hold | 8 ps uncertainty, at FF | **-1.69 ps at FF on 1 endpoint in func and shift (a scan hop onto a split clock leaf), missed** (r13: -2.26 ps on 2) | r15 sign-off |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 339.5 ps: **under the cap, 19.5 ps over the freeze target** (r12: 325.1 ps, before the leaf split); mean arrival at the port registers 242.2 ps | r15, `scripts/insertion_delay.tcl` on the sign-off SPEF |
-| Skew at the port registers | within 5% of the period of the mean | **72.1 ps at SS (limit 62.5 ps), 2 of 1,054 registers, missed** (r12: 48.6 ps, before the leaf split) | r15 sign-off |
-| Clock slew | <= 60 ps at TT | 57.6 ps, no pin over (r12: 140.0 ps on 66 pins) | r15 sign-off |
-| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit; every port buffered | r15 sign-off |
-| Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | r15 sign-off |
-| Routing, DRC, LVS | no marker, no open or short | routing passes, 0 DRC violations beyond the 83,393 stock ones, LVS clean; the router's last report names 0 markers | r15 sign-off |
-| Power | reported | 84.59 mW at SS on the workload | r15 sign-off |
-| SLVT share | <= 25% of cells | 0.10% (104 SLVT clock buffers of 109,094 cells) | r15, `scripts/slvt_share.py` |
-| Cells banned by the kit update | 0 at every stage | 0 | r15, `scripts/banned_cells.py` |
-| Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | r15 sign-off |
-| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required; macros locked | r15, `scripts/check_floorplan.tcl` on the final database |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 841,490 um of wire | r15 sign-off |
-| Netlist against RTL | proved equal | rtl and equiv pass | r15 sign-off |
-| Scan | 16 chains, shifted through | 16 chains pass on r15's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | r15, `make scan-shift-final` |
-| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples | `make xprop` |
-| Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | r15 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | r15 sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r15 sign-off |
+| Sign-off | `SIGNOFF PASS` | **`SIGNOFF OPEN`**, 26 checks passed; hold at FF, port-register skew and the insertion target open (signoff/pending) | **`SIGNOFF FAIL`**, 28 checks passed; port-register skew failed, since pending as the ECO's rows (second run with them: **`SIGNOFF OPEN`**, 28 passed, open: clocks) |
+| Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | 1.00000 |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.0 ps at SS in func, extracted | +65.8 ps, updated kit's extraction |
+| Hold | 8 ps uncertainty, at FF | **-1.69 ps at FF on 1 endpoint in func and shift (a scan hop onto a split clock leaf), missed** (r13: -2.26 ps on 2) | +3.84 ps, pass |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 339.5 ps: **under the cap, 19.5 ps over the freeze target** (r12: 325.1 ps, before the leaf split); mean arrival at the port registers 242.2 ps | 345.4 ps, within the cap; mean at the port registers 244.9 ps |
+| Skew at the port registers | within 5% of the period of the mean | **72.1 ps at SS (limit 62.5 ps), 2 of 1,054 registers, missed** (r12: 48.6 ps, before the leaf split) | **75.1 / 69.5 / 66.3 ps at SS / TT / FF, missed** |
+| Clock slew | <= 60 ps at TT | 57.6 ps, no pin over (r12: 140.0 ps on 66 pins) | 56.1 ps, no pin over |
+| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit; every port buffered | no pin over its limit |
+| Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | 2.42% (15.3 mV) on VDD, 2.29% on VSS |
+| Routing, DRC, LVS | no marker, no open or short | routing passes, 0 DRC violations beyond the 83,393 stock ones, LVS clean; the router's last report names 0 markers | routing, DRC and LVS pass; the router's last report names 0 markers |
+| Power | reported | 84.59 mW at SS on the workload | 84.89 mW |
+| SLVT share | <= 25% of cells | 0.10% (104 SLVT clock buffers of 109,094 cells) | 0.10% (104 of 109,161) |
+| Cells banned by the kit update | 0 at every stage | 0 | 0 |
+| Changed cells in the ECO | <= 8% of the frozen standard cells | n/a | 67 added, none removed or resized: 0.06% |
+| Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | kept (frozen check) |
+| Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required; macros locked | pins and pin order kept (frozen check) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 841,490 um of wire | 841,610 um of wire |
+| Netlist against RTL | proved equal | rtl and equiv pass | rtl and equiv pass |
+| Scan | 16 chains, shifted through | 16 chains pass on r15's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | not simulated on the ECO netlist; gate-level bench passes |
+| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples (`make xprop`, on the RTL) | same RTL |
+| Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | same logic |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | mutants pass |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | coverage passes |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, each checked | built; LEF, netlist and Liberty checks pass | built; LEF, netlist and Liberty checks pass |
 
 Run r15 is r12's layout (built through global routing with the flow of commit 3e8705d, routed at commit 155fcdf), taken
 through route repair, its route, the final stage and the sign-off run with the flow and constraints of commit dd09627
@@ -75,8 +77,9 @@ through route repair, its route, the final stage and the sign-off run with the f
 clean `make signoff` rebuilds every stage and has not yet run. r13 and r14 are in `runs/`, r12's repaired layout and
 its sign-off run in `runs/r12-closure-rebuild.rst`. The reset-state row is `make xprop`, which CI runs at every commit.
 
-Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r15 in
-`runs/signoff.csv`; the layout picture is r15's (`make picture`).
+The ECO column is the kit-update ECO of r15's final database with the flow of commit e2044e3 and its sign-off run of
+`signoff/tsu_eco.toml` (`runs/r15-eco.rst`). Figures of the physical runs are in [runs/](runs/README.rst), and the
+main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout picture is r15's (`make picture`).
 
 ## Known weaknesses
 
@@ -123,15 +126,18 @@ Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-
   agrees with sign-off: setup +78.1 ps at SS and hold -18.0 ps at FF in both (r09's flow report read +261.7 and
   -42.1 ps against sign-off's +111.7 and -5.45). Global-route estimates still read hold 26 ps better than the routed,
   extracted layout (+7.9 against -18.0 ps), and the flow's repair at global route keeps a margin of only 10 ps.
-- CI took 1,427 s and 1,644 s in its last two passing runs, against its 20-minute aim (`runs/ci-time.rst`). Most of it
-  is the electrical repair inside the placer's timing-driven pass and the early sign-off run after it.
+- CI took 1,513 s and 1,581 s in its last two passing runs, against its 20-minute aim (`runs/ci-time.rst`). Most of it
+  is the electrical repair inside the placer's timing-driven pass and the early sign-off run after it; a trial showed
+  that the scan enable is not what takes that repair its time.
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
   opens.
 - Insertion delay reads 339.5 ps on r15's layout, under the 350 ps cap but 19.5 ps over the 320 ps target at freeze
   that was to leave room for the kit update's wire capacitance (325.1 ps on r12 before the clock leaf split). The
-  updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, 4.6 ps under the cap.
+  updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, and the ECO's sign-off extraction the same
+  after it, 4.6 ps under the cap. Lifting the latest pins' clock buffers one stage was tried on r15's layout (r17,
+  stopped before its route); r16 showed that such lifts, timed from placement, come out later once routed.
 - Routing time rules out a clean `make signoff` within one working session of this machine. Detailed routing of r12
   took 3 h 24 min at a peak of 43.0 GB. The incremental route of route repair covers the whole die in about 1 h 40 min
   at 42 to 43 GB (r14, r15), and so does the ECO's. Two routes therefore cannot share the machine, and the whole
