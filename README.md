@@ -27,9 +27,9 @@ The kit-update ECO (`eco/`, `signoff/tsu_eco.toml`, `doc/eco.rst`) has run on r1
 frozen cells against the 8% limit, routed again with no marker (`runs/r15-eco.rst`). Its sign-off run passes 28 checks,
 hold at FF (+3.84 ps) and the `frozen` check among them, and fails only the port-register skew that it carries from
 the frozen block: 75.1 ps at SS, in `signoff/pending` as the ECO's rows. Its latest clock arrival is 345.4 ps, within
-the 350 ps cap. A second sign-off run with those rows ends in `SIGNOFF OPEN`. Both view sets are built and checked. A trial closing stage after route repair (r16) lifted late port
-registers' clocks and routed with the kept wires held, and failed sign-off
-(`runs/r16-closing-stage-held-route.rst`), so r15 stays the frozen block's best layout.
+the 350 ps cap. A second sign-off run with those rows ends in `SIGNOFF OPEN`. Both view sets are built and checked.
+A trial closing stage after route repair (r16) lifted late port registers' clocks and routed with the kept wires held.
+It failed sign-off (`runs/r16-closing-stage-held-route.rst`), so r15 stays the frozen block's best layout.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
 with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
