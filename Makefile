@@ -89,8 +89,11 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
 
-# Detailed routing takes most of the run, so it gets twice the threads of the other stages.
-ROUTE_CORES := 8
+# Detailed routing takes most of the run and runs alone, so it gets 14 threads. Each of its passes over the die spends
+# most of its time setting up each region's costs from the power grid, the pins and the kept wires, and that scales
+# with the threads: on route_repaired.odb of r15, a pass reached 20% of the die in 4 min 47 s on 14 threads against
+# 8 min 30 s on 8, for 35.3 GB against 33.2 GB. The router's memory follows the die, not the threads.
+ROUTE_CORES := 14
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
 	openroad -threads $(ROUTE_CORES) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 

@@ -166,12 +166,17 @@ puts "clock gates: $clones clones added"
 
 # FREE REGISTER TAPS
 # Registers without a gate hang on taps of their own, one buffer below the trunk point that feeds the gates. That buffer
-# stands in for the gate's delay, so the trees below gates and below taps start level.
+# stands in for the gate's delay, so the trees below gates and below taps start level. Like a gate's clones, each tap
+# takes registers of at most 50 um across. Grouped by count alone, as up to r15, four of the 16 taps spread over 96 to
+# 139 um, and the tree builder left the leaf buffers of those subtrees 60 to 66 um from their registers (r12's tree):
+# those leaves missed the clock slew limit, and route repair's split of them made the latest clock arrival and the
+# port-register skew miss (u_axi_master.fetch_data_valid[3], r15).
 set free_limit 64
+set free_span 50000
 set free_nets {}
 set free_taps {}
 set count 0
-foreach group [split_groups $free_points $free_limit] {
+foreach group [split_groups $free_points $free_limit $free_span] {
   lassign [centre $group] x y
   set buffer [tree_buffer "free_[incr count]" $tree_master $x $y [lmap point $group {lindex $point 2}]]
   lappend free_nets [[[$buffer findITerm Y] getNet] getName]
@@ -252,6 +257,46 @@ foreach load [[$block findNet pclk] getITerms] {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -no_insertion_delay -clk_nets [join [concat $free_nets $gated_nets $apb_nets]]
+
+# LEAF BUFFERS AT THEIR REGISTERS
+# The tree builder places a buffer on the branch point of its tree, which for a leaf can stand well away from the
+# registers it drives: in r12's tree, 10 leaf buffers stood more than 20 um from the middle of their registers, three of
+# them about 65 um. A leaf net reaches registers, so the global router gives it the signal layers, M2 and M3 among them,
+# while the net into the buffer reaches only buffers and keeps to the clock layers M4 to M7. Each leaf buffer more than
+# 15 um from the middle of its registers therefore moves to that middle, clear of the macros: its net to the registers
+# becomes short, and the longer run into it is on the clock layers. Detailed placement below legalizes it.
+set leaf_moves {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match BUF* $master_name]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set leaf 1
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set load_master [$load getInst]
+    set load_master [$load_master getMaster]
+    if {[$load_master isBlock] || [regexp {^(BUF|INV|ICG)} [$load_master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$load getAvgXY] found x y
+    lappend sinks [list $x $y]
+  }
+  if {!$leaf || ![llength $sinks]} continue
+  lassign [centre $sinks] x y
+  lassign [$inst getLocation] buffer_x buffer_y
+  set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+  if {$distance <= 15000} continue
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation $x $y
+  lappend leaf_moves [list [$inst getName] [llength $sinks] [microns $distance]]
+}
+puts "leaf buffers: [llength $leaf_moves] moved to the middle of their registers"
+foreach move [lsort -real -decreasing -index 2 $leaf_moves] {
+  puts [format "  %-40s %3d registers, was %5.1f um from their middle" {*}$move]
+}
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own, placed halfway from the nearest tree buffer under its own gate to its pin, and
