@@ -218,22 +218,21 @@ counter-wrap:
 # checks on the same build and the frozen block's views; then the kit-update ECO on that database with its own sign-off
 # run, checks and views. The steps run in three phases, each phase's steps side by side (make -k, so every step runs
 # even after one fails; the target fails if any did), so that the ECO overlaps the frozen block's checks:
-#   1. the sign-off run (8 threads) beside the ECO's repair session (4) and, one at a time, the checks that need no
-#      sign-off output;
-#   2. the ECO's route and GDS beside the frozen block's views, one session at a time;
+#   1. the sign-off run (8 threads), and in two slots beside it the ECO's repair session (4 threads), the checks that
+#      need no sign-off output and the frozen block's views (4 threads, one session at a time);
+#   2. the ECO's route (14 threads, 40 to 45 GB) and GDS, alone;
 #   3. the ECO's sign-off steps beside the view checks, then the insertion delay on the sign-off SPEF.
-# Phases 2 and 3 keep to about 12 threads and, with a detailed route of 40 GB at most, to one route at a time.
 OWN_CHECKS = xprop counter-wrap scan-shift-final scan-shift-sees-bad scan-shift-sees-ungated insertion-delay-final check-floorplan-final check-cells-final views-check
 SIGNOFF_FIRST  = signoff-run eco-repair xprop counter-wrap scan-shift-final scan-shift-sees-bad scan-shift-sees-ungated \
-  check-floorplan-final check-cells-final
-SIGNOFF_SECOND = eco-gds views
+  check-floorplan-final check-cells-final views
+SIGNOFF_SECOND = eco-gds
 SIGNOFF_THIRD  = eco-signoff views-check insertion-delay-final
 
 .PHONY: signoff signoff-run counter-wrap eco-repair $(OWN_CHECKS)
 signoff: $(BUILD)/final/tsu.gds
 	failed=""; \
 	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_FIRST) || failed="$$failed phase-1"; \
-	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_SECOND) || failed="$$failed phase-2"; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SECOND) || failed="$$failed phase-2"; \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_THIRD) || failed="$$failed phase-3"; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed in:$$failed (make names each failed step above)"; exit 1; fi; \
 	echo "sign-off steps passed: $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) $(SIGNOFF_THIRD)"

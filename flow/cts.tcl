@@ -53,19 +53,20 @@ proc centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Groups of at most limit points and at most span across, split at the median of the longer side.
-proc split_groups {points limit {span 1e12}} {
+# Groups of at most limit points and at most span across, split at the median of the longer side; a group of fewer
+# than twice min points is not split.
+proc split_groups {points limit {span 1e12} {min 1}} {
   set xs [lsort -real [lmap point $points {lindex $point 0}]]
   set ys [lsort -real [lmap point $points {lindex $point 1}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $points] == 1 || [llength $points] <= $limit && max($width, $height) <= $span} {
+  if {[llength $points] < 2 * $min || [llength $points] <= $limit && max($width, $height) <= $span} {
     return [list $points]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_groups [lrange $sorted $half end] $limit $span]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span $min] \
+    [split_groups [lrange $sorted $half end] $limit $span $min]]
 }
 
 # A placed buffer at x, y whose output net takes the given input pins.
@@ -170,13 +171,17 @@ puts "clock gates: $clones clones added"
 # takes registers of at most 50 um across. Grouped by count alone, as up to r15, four of the 16 taps spread over 96 to
 # 139 um, and the tree builder left the leaf buffers of those subtrees 60 to 66 um from their registers (r12's tree):
 # those leaves missed the clock slew limit, and route repair's split of them made the latest clock arrival and the
-# port-register skew miss (u_axi_master.fetch_data_valid[3], r15).
+# port-register skew miss (u_axi_master.fetch_data_valid[3], r15). A tap keeps at least 21 registers, one more than
+# the tree builder's cluster, so that every free tap's subtree has the two levels of the larger ones: split down to
+# the span alone, r12's placement gave 53 taps, nine of them with a single register, and port registers on those came
+# up to 75 ps before the mean at global route.
 set free_limit 64
 set free_span 50000
+set free_min 21
 set free_nets {}
 set free_taps {}
 set count 0
-foreach group [split_groups $free_points $free_limit $free_span] {
+foreach group [split_groups $free_points $free_limit $free_span $free_min] {
   lassign [centre $group] x y
   set buffer [tree_buffer "free_[incr count]" $tree_master $x $y [lmap point $group {lindex $point 2}]]
   lappend free_nets [[[$buffer findITerm Y] getNet] getName]
