@@ -6,35 +6,40 @@ slow corner and hold at the fast one, with ideal clocks before the clock tree. T
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
 shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
-r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations.
+r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's rows are the flow's
+own reports; its detailed route row is the route before repair with its extraction, and its DRC is router markers.
 
-===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
-Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC  Std area um2  Util
-===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
-r01  synthesis without ABC, no clock gates  synth   n/a     n/a     n/a      n/a       n/a  20,661        n/a
-r02  placement of r01                       placed  +96.7   0.0     -16.4    n/a       n/a  22,544        51.5%
-r03  synthesis with ABC and clock gates     synth   n/a     n/a     n/a      n/a       n/a  13,484        n/a
-r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a       n/a  15,453        51.9%
-r05  committed flow, scan enable buffered   placed  +122.3  0.0     -18.6    n/a       n/a  15,822        52.6%
-r06  stock clock tree on r05, no repair     cts     -364.2  -3,338  -523.7   n/a       n/a  n/a           n/a
-r07  own clock-tree stage, repaired         cts     +64.9   0.0     +7.8     n/a       n/a  n/a           57.2%
-r08  scan order by clock net, r07's tree    grt     +42.4   0.0     +5.7     0         n/a  18,517        57.4%
-r09  placed trunk, tree stage               cts     +120.2  0.0     +7.6     n/a       n/a  17,721        56.0%
-r09  global route, repaired                 grt     +88.9   0.0     +8.3     0         n/a  17,802        56.1%
-r09  detailed route, sign-off run           final   +111.7  0.0     -5.5     0         0    17,802        56.1%
-r10  new synthesis and outline, by hand     placed  +122.2  0.0     -15.5    n/a       n/a  15,726        52.4%
-r11  committed flow at 0b99cdd              placed  +127.1  0.0     -15.5    n/a       n/a  15,719        52.4%
-r11  cloned gates, SLVT trunk, repaired     cts     +53.3   0.0     +9.3     n/a       n/a  17,517        55.6%
-r11  global route, repaired                 grt     +53.0   0.0     +10.0    0         n/a  17,554        55.7%
-r12  rebuilt, r09's M7 straps, tree stage   cts     +61.9   0.0     +9.6     n/a       n/a  17,535        55.6%
-r12  global route, repaired                 grt     +57.8   0.0     +7.9     0         n/a  17,606        55.8%
-r12  detailed route, sign-off run, as is    final   +78.1   0.0     -56.5    0         0    17,606        55.8%
-r12  route repair, sign-off run             final   +78.1   0.0     -56.5    0         0    17,612        55.8%
-r13  route repair again, sign-off run       final   +78.1   0.0     -2.3     0         0    17,626        55.8%
-r14  parallel leaf split, sign-off run      final   +77.9   0.0     -27.5    0         0    17,641        55.8%
-r15  leaf split, near sinks buffered too   final   +78.0   0.0     -1.7     0         0    17,641        55.8%
-r16  closing stage, kept wires held       final   +78.2   0.0     -10.4    0         91   17,644        55.8%
-===  =====================================  ======  ======  ======  =======  ========  ===  ============  =====
+===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
+Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC    Std area um2  Util
+===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
+r01  synthesis without ABC, no clock gates  synth   n/a     n/a     n/a      n/a       n/a    20,661        n/a
+r02  placement of r01                       placed  +96.7   0.0     -16.4    n/a       n/a    22,544        51.5%
+r03  synthesis with ABC and clock gates     synth   n/a     n/a     n/a      n/a       n/a    13,484        n/a
+r04  placement of r03                       placed  +151.5  0.0     -19.2    n/a       n/a    15,453        51.9%
+r05  committed flow, scan enable buffered   placed  +122.3  0.0     -18.6    n/a       n/a    15,822        52.6%
+r06  stock clock tree on r05, no repair     cts     -364.2  -3,338  -523.7   n/a       n/a    n/a           n/a
+r07  own clock-tree stage, repaired         cts     +64.9   0.0     +7.8     n/a       n/a    n/a           57.2%
+r08  scan order by clock net, r07's tree    grt     +42.4   0.0     +5.7     0         n/a    18,517        57.4%
+r09  placed trunk, tree stage               cts     +120.2  0.0     +7.6     n/a       n/a    17,721        56.0%
+r09  global route, repaired                 grt     +88.9   0.0     +8.3     0         n/a    17,802        56.1%
+r09  detailed route, sign-off run           final   +111.7  0.0     -5.5     0         0      17,802        56.1%
+r10  new synthesis and outline, by hand     placed  +122.2  0.0     -15.5    n/a       n/a    15,726        52.4%
+r11  committed flow at 0b99cdd              placed  +127.1  0.0     -15.5    n/a       n/a    15,719        52.4%
+r11  cloned gates, SLVT trunk, repaired     cts     +53.3   0.0     +9.3     n/a       n/a    17,517        55.6%
+r11  global route, repaired                 grt     +53.0   0.0     +10.0    0         n/a    17,554        55.7%
+r12  rebuilt, r09's M7 straps, tree stage   cts     +61.9   0.0     +9.6     n/a       n/a    17,535        55.6%
+r12  global route, repaired                 grt     +57.8   0.0     +7.9     0         n/a    17,606        55.8%
+r12  detailed route, sign-off run, as is    final   +78.1   0.0     -56.5    0         0      17,606        55.8%
+r12  route repair, sign-off run             final   +78.1   0.0     -56.5    0         0      17,612        55.8%
+r13  route repair again, sign-off run       final   +78.1   0.0     -2.3     0         0      17,626        55.8%
+r14  parallel leaf split, sign-off run      final   +77.9   0.0     -27.5    0         0      17,641        55.8%
+r15  leaf split, near sinks buffered too    final   +78.0   0.0     -1.7     0         0      17,641        55.8%
+r16  closing stage, kept wires held         final   +78.2   0.0     -10.4    0         91     17,644        55.8%
+r17  clean rebuild, free taps by span       cts     +30.2   0.0     +7.0     n/a       n/a    17,560        55.7%
+r17  global route, repaired                 grt     +59.0   0.0     +7.4     0         n/a    17,598        55.8%
+r17  detailed route, 14 threads, extracted  route   +72.8   0.0     -7.6     0         0      17,598        55.8%
+r17  route repair's route, stopped          repair  n/a     n/a     n/a      0         1,779  n/a           n/a
+===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:
 
@@ -54,4 +59,5 @@ Records:
 - r14-route-repair-parallel-leaf-split.rst
 - r15-route-repair-leaf-split-near-buffered.rst
 - r16-closing-stage-held-route.rst
+- r17-tree-stage-free-taps-and-leaf-buffers.rst
 - ci-time.rst: where CI's time goes

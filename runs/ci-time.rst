@@ -40,3 +40,20 @@ with ``set_dont_touch`` on the ``scan_en`` net (25,220 pins) through both placem
 could not buffer it. After 17 minutes the committed copy had ended its repair (625 cells resized, 3,331 buffers in
 881 nets, as before) and the trial was still in its own, so the scan enable is not where the time goes, and the trial
 was stopped. Which nets do take it is still not measured.
+
+Trial of 2026-12-25, second part: where the repair's time goes. The global placement stage of commit 1c99278 ran
+again on run r17's power-grid database (4 threads, beside r17's own flow on 4), and ``gdb`` took a stack sample of
+every thread every 30 seconds. The copy's placement was byte for byte r17's, and the stage took 18 min 51 s. Of the
+27 samples taken in the placer's repair (14 minutes), 21 stood in the resizer's ``repairDesign``, 14 of them in
+``primDijkstra``, the Steiner tree builder of the parasitics estimate, and 5 in OpenSTA's reduction of a net's
+parasitics to a pi model, both on a net large enough for the reduction to recurse 47 frames deep. The repair thus
+spends its time estimating one or a few very large nets again and again, not buffering.
+
+A second copy of the stage, with the scan flops' SE pins left open (``flow/scan_swap.tcl`` without its ``connect``
+line), took 4 min 53 s in all: the same repair (621 cells resized, 3,345 buffers in 883 nets) in about a minute.
+So it is the scan enable after all, with its 25,220 pins: the earlier trial's ``set_dont_touch`` kept the placer's
+repair from buffering the net, but not from estimating it. Connecting the SE pins after global placement, when
+placement stitches the chains, would cut CI by about 14 minutes, below its aim. That copy's placement differs
+(setup at the stage +86.5 ps, the reset path to a clock gate's enable, against +125.2 ps), so the change makes a new
+layout. It is held back until the next frozen layout is signed off
+(``runs/r17-tree-stage-free-taps-and-leaf-buffers.rst``).

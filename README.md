@@ -29,12 +29,17 @@ hold at FF (+3.84 ps) and the `frozen` check among them, and fails only the port
 the frozen block: 75.1 ps at SS, in `signoff/pending` as the ECO's rows. Its latest clock arrival is 345.4 ps, within
 the 350 ps cap. A second sign-off run with those rows ends in `SIGNOFF OPEN`. Both view sets are built and checked.
 A trial closing stage after route repair (r16) lifted late port registers' clocks and routed with the kept wires held.
-It failed sign-off (`runs/r16-closing-stage-held-route.rst`), so r15 stays the frozen block's best layout.
+It failed sign-off (`runs/r16-closing-stage-held-route.rst`). A clean rebuild with the tree stage's fix for the late
+port register (r17: free register taps of at most 50 um, leaf buffers at their registers) routed with no marker in
+1 h 50 min on 14 threads, with the port registers within -46.5 and +34.9 ps of their mean at global route; but its
+route repair added 636 hold buffers for scan shift at once, and its route did not converge where most of them sit,
+by the binner's input pins, so it was stopped before sign-off (`runs/r17-tree-stage-free-taps-and-leaf-buffers.rst`).
+r15 stays the frozen block's best layout.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
 with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
-checkout: with three routes it takes about 8 h 45 min (see Known weaknesses), so every figure here comes from stages
-run one at a time on r12's route. There is no release 1.0.
+checkout: with three routes it takes about 6 h (see Known weaknesses), so every figure here comes from stages run one
+at a time on r12's route. There is no release 1.0.
 
 ## RTL freeze
 
@@ -126,9 +131,11 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   agrees with sign-off: setup +78.1 ps at SS and hold -18.0 ps at FF in both (r09's flow report read +261.7 and
   -42.1 ps against sign-off's +111.7 and -5.45). Global-route estimates still read hold 26 ps better than the routed,
   extracted layout (+7.9 against -18.0 ps), and the flow's repair at global route keeps a margin of only 10 ps.
-- CI took 1,513 s and 1,581 s in its last two passing runs, against its 20-minute aim (`runs/ci-time.rst`). Most of it
-  is the electrical repair inside the placer's timing-driven pass and the early sign-off run after it; a trial showed
-  that the scan enable is not what takes that repair its time.
+- CI took 1,513 s and 1,581 s in its last two passing runs, against its 20-minute aim (`runs/ci-time.rst`). Stack
+  samples of the placer's electrical repair show it estimating the scan enable's 25,220-pin net again and again, and
+  the same stage with the scan flops' SE pins left open took 4 min 53 s in place of 18 min 51 s. Connecting them at
+  stitching would bring CI under its aim, but gives a new placement, so it waits until the frozen layout of r17 is
+  signed off.
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
@@ -138,13 +145,16 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, and the ECO's sign-off extraction the same
   after it, 4.6 ps under the cap. Lifting the latest pins' clock buffers one stage was tried on r15's layout (r17,
   stopped before its route); r16 showed that such lifts, timed from placement, come out later once routed.
-- Routing time rules out a clean `make signoff` within one working session of this machine. Detailed routing of r12
-  took 3 h 24 min at a peak of 43.0 GB. The incremental route of route repair covers the whole die in about 1 h 40 min
-  at 42 to 43 GB (r14, r15), and so does the ECO's. Two routes therefore cannot share the machine, and the whole
-  target, with the stages before routing (about 55 minutes), both sign-off runs and both view sets, comes to about
-  8 h 45 min. It has not run. A route that holds the kept wires and routes only the changed nets took 26 to 39 minutes
-  (`flow/route_held.tcl`), but on r16 it left 296 routing and 91 DRC violations that its router did not report
-  (`runs/r16-closing-stage-held-route.rst`), so no stage uses it.
+- Routing time still rules out a clean `make signoff` within one working session of this machine. Detailed routes now
+  run on 14 threads: r17's route took 1 h 50 min at a peak of 44.5 GB of the machine's 47 (r12's: 3 h 24 min on 8
+  threads), and route repair's incremental route, which covers the whole die in each of its first two passes,
+  ran its first two passes in 23 and 25 minutes (r15's, on 8 threads: 40 and 41). The stages before routing took 52
+  minutes. With the frozen block's sign-off run and views, the ECO's repair, route and sign-off run and its views, the
+  whole target comes to about 6 h, and to nearly 7 h when a route must start again after DRT-1231, as r17's route
+  repair did. It has not run. The router's peak is now 44.5 to 45.6 GB of the machine's 47. A route that
+  holds the kept wires and routes only the changed nets took 26 to 39 minutes (`flow/route_held.tcl`), but on r16 it
+  left 296 routing and 91 DRC violations that its router did not report (`runs/r16-closing-stage-held-route.rst`), so
+  no stage uses it.
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
