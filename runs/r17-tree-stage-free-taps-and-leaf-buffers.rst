@@ -103,3 +103,12 @@ markers) and the tree behind it are sound: port registers within -46.5 and +34.9
 the latest register clock arrival 8 ps earlier than r12's. The next run repairs hold in scan shift at global route as
 well, where its buffers are placed and routed with the rest, so that route repair is left with the few that the
 extracted parasitics add.
+
+A first trial of that (t19, not committed): r17's ``cts.odb`` through the global-route stage on 8 threads with
+``repair_shift_hold constraints/tsu.sdc 10`` after the functional hold repair. Before repair it read r17's figures
+(setup +6.3 ps, hold -5.6 ps); the functional repair then added 414 hold buffers, and scan shift read -52.1 ps on 315
+endpoints and took 351 more. A new session on its database read setup +59.0 ps and hold +7.4 ps in func, r17's own
+figures, so the shift buffers cost the functional mode nothing there. The stage's own last report, taken after the
+functional constraints were read over the shift ones, read setup -3,221 ps, since reading constraints again does not
+undo the other mode's; so the change needs its report in a session of its own, or before the shift repair, before it
+lands.
