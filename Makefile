@@ -29,7 +29,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_swap.tcl flow/pins.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,cts,flow/cts.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
-$(eval $(call stamp,global_route,flow/global_route.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/global_route_report.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route,flow/detail_route.tcl))
 $(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/scan_out_gate.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
@@ -88,6 +88,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
+	$(OPENROAD) flow/global_route_report.tcl 2>&1 | tee $(LOGS)/global_route_report.log
 
 # Detailed routing takes most of the run and runs alone, so it gets 14 threads. Each of its passes over the die spends
 # most of its time setting up each region's costs from the power grid, the pins and the kept wires, and that scales

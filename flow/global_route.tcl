@@ -27,10 +27,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+# Hold in scan shift too, so that its buffers are placed and routed with the rest. Left to route repair, as up to r17,
+# they came all at once (636 in r17, against 44 in r15), and r17's route repair did not converge where they crowded, by
+# the binner's input pins. The session stays in shift mode after this, and reading the functional constraints again
+# does not undo it (a trial on r17's tree read -3,221 ps of setup so), so the stage is reported in a session of its
+# own, flow/global_route_report.tcl.
+source flow/shift_hold.tcl
+repair_shift_hold constraints/tsu.sdc 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing
-report_stage routed_global
 write_db $build/grt.odb
