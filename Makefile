@@ -29,7 +29,8 @@ $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_swap.tcl flow/pins.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,cts,flow/cts.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
-$(eval $(call stamp,global_route,flow/global_route.tcl flow/global_route_report.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,global_route_report,flow/global_route_report.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route,flow/detail_route.tcl))
 $(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/scan_out_gate.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
@@ -64,7 +65,7 @@ pdn: $(BUILD)/pdn.odb
 global-place: $(BUILD)/place_global.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
-global-route: $(BUILD)/grt.odb
+global-route: $(BUILD)/grt.odb $(BUILD)/reports/routed_global.txt
 route: $(BUILD)/route.odb
 route-repair: $(BUILD)/route_repaired.odb
 final: $(BUILD)/final/tsu.odb
@@ -88,6 +89,9 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
+
+# The stage's report, in a session of its own. The detailed route waits for it but is not redone when only it changes.
+$(BUILD)/reports/routed_global.txt: $(BUILD)/grt.odb $(STAMPS)/global_route_report.sha
 	$(OPENROAD) flow/global_route_report.tcl 2>&1 | tee $(LOGS)/global_route_report.log
 
 # Detailed routing takes most of the run and runs alone, so it gets 14 threads. Each of its passes over the die spends
@@ -95,7 +99,7 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/global_route.sha
 # with the threads: on route_repaired.odb of r15, a pass reached 20% of the die in 4 min 47 s on 14 threads against
 # 8 min 30 s on 8, for 35.3 GB against 33.2 GB. The router's memory follows the die, not the threads.
 ROUTE_CORES := 14
-$(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha | $(BUILD)/reports/routed_global.txt
 	openroad -threads $(ROUTE_CORES) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 
 # The routed database is extracted in a session of its own. Any setup, hold or electrical miss left is then repaired on

@@ -1,5 +1,6 @@
 # Report of the global route stage in functional mode, in a session of its own, since flow/global_route.tcl ends in
-# scan shift mode. The global routes are not kept in the database, so they are made again, as in that stage.
+# scan shift mode. An incremental global route in a new session takes the stage's routes from the database, as the
+# detailed route does, and routes only what has none; on trial t19 it read the stage's own setup and hold slack.
 source flow/setup.tcl
 read_db $build/grt.odb
 restrict_cells
@@ -11,7 +12,7 @@ source flow/report.tcl
 source flow/routing_layers.tcl
 file mkdir $build/reports
 
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_final.rpt
+global_route -start_incremental
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage routed_global
