@@ -19,12 +19,35 @@
 # read scan_in[10]'s path at -71.6 ps at the fast corner on r12's layout (sign-off: -56.5 ps at FF), since the
 # flow's reference register for the port delay is chosen over both corners. The session is left in this mode: call
 # it last before legalization.
+#
+# The port delays of shift mode are taken at the register nearest the mean clock arrival, which the constraints measure
+# as they are read. Read with shift's case analysis on test_mode and scan_en, OpenSTA stops the clock at the gates
+# there too, so the mean was measured over the ungated registers alone: on r18's global routes the reference for clk
+# became u_distributor.table_read_pointer[1] in place of func's lanes[2].u_lane.spill_fifo.memory[0][29], and the
+# worst hold path from a binner input read 34 ps worse in shift than in func (-74.2 against -40.3 ps at placement
+# estimates), a miss that sign-off, whose clock passes the gates, does not see. Its repair put hold buffers by the
+# binner's input pins, where r17's and r18's route repairs did not converge (runs/r18-shift-hold-at-global-route.rst).
+# Shift's constraints are therefore read with test_mode and scan_en left at the functional constraints' 0, so that the
+# mean is measured through the gates as sign-off measures it, and set as below after the read.
 proc repair_shift_hold {sdc margin} {
   set functional [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : ""}]
   unset_case_analysis [get_ports scan_in*]
   set ::env(SIGNOFF_MODE) shift
-  uplevel #0 [list read_sdc $sdc]
+  rename ::set_case_analysis ::shift_hold_set_case_analysis
+  proc ::set_case_analysis {value pins} {
+    set kept {}
+    foreach object $pins {
+      if {[get_full_name $object] ni {test_mode scan_en}} { lappend kept $object }
+    }
+    if {[llength $kept]} { ::shift_hold_set_case_analysis $value $kept }
+  }
+  set failed [catch {uplevel #0 [list read_sdc $sdc]} message options]
+  rename ::set_case_analysis {}
+  rename ::shift_hold_set_case_analysis ::set_case_analysis
   set ::env(SIGNOFF_MODE) $functional
+  if {$failed} {
+    return -options $options $message
+  }
   set_case_analysis 0 [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]

@@ -6,8 +6,9 @@ slow corner and hold at the fast one, with ideal clocks before the clock tree. T
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
 shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
-r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's rows are the flow's
-own reports; its detailed route row is the route before repair with its extraction, and its DRC is router markers.
+r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's and r18's rows are
+the flow's own reports; their detailed route rows are the route before repair with its extraction, and their DRC is
+router markers.
 
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC    Std area um2  Util
@@ -39,6 +40,9 @@ r17  clean rebuild, free taps by span       cts     +30.2   0.0     +7.0     n/a
 r17  global route, repaired                 grt     +59.0   0.0     +7.4     0         n/a    17,598        55.8%
 r17  detailed route, 14 threads, extracted  route   +72.8   0.0     -7.6     0         0      17,598        55.8%
 r17  route repair's route, stopped          repair  n/a     n/a     n/a      0         1,779  n/a           n/a
+r18  r17's tree, shift hold at global route  grt     +59.0   0.0     +7.4     0         n/a    17,624        55.8%
+r18  detailed route, extracted              route   +73.0   0.0     -4.7     0         0      17,624        55.8%
+r18  route repair's route, unconverged      repair  n/a     n/a     n/a      0         2,988  n/a           n/a
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:
@@ -60,4 +64,5 @@ Records:
 - r15-route-repair-leaf-split-near-buffered.rst
 - r16-closing-stage-held-route.rst
 - r17-tree-stage-free-taps-and-leaf-buffers.rst
+- r18-shift-hold-at-global-route.rst
 - ci-time.rst: where CI's time goes

@@ -34,7 +34,13 @@ port register (r17: free register taps of at most 50 um, leaf buffers at their r
 1 h 50 min on 14 threads, with the port registers within -46.5 and +34.9 ps of their mean at global route; but its
 route repair added 636 hold buffers for scan shift at once, and its route did not converge where most of them sit,
 by the binner's input pins, so it was stopped before sign-off (`runs/r17-tree-stage-free-taps-and-leaf-buffers.rst`).
-r15 stays the frozen block's best layout.
+r18 repaired scan-shift hold at global route instead, on r17's tree: it routed with no marker in 1 h 40 min, with the
+latest register clock arrival at 322.6 ps (flow extraction, before route repair), but its route repair still added
+hold buffers in scan shift by the binner's pins, and that route ended at 2,988 markers, most of them there. The
+cause is in the flow's shift constraints: read with shift's case analysis, OpenSTA stops the clock at the clock gates,
+so the port delays' reference register came from the ungated registers and every binner input's hold read 34 ps worse
+than in func or at sign-off. The flow now reads them with the gates open (`runs/r18-shift-hold-at-global-route.rst`);
+no route has run with that fix yet. r15 stays the frozen block's best layout.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
 with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
