@@ -40,7 +40,7 @@ r17  clean rebuild, free taps by span       cts     +30.2   0.0     +7.0     n/a
 r17  global route, repaired                 grt     +59.0   0.0     +7.4     0         n/a    17,598        55.8%
 r17  detailed route, 14 threads, extracted  route   +72.8   0.0     -7.6     0         0      17,598        55.8%
 r17  route repair's route, stopped          repair  n/a     n/a     n/a      0         1,779  n/a           n/a
-r18  r17's tree, shift hold at global route  grt     +59.0   0.0     +7.4     0         n/a    17,624        55.8%
+r18  shift hold at global route, r17 tree   grt     +59.0   0.0     +7.4     0         n/a    17,624        55.8%
 r18  detailed route, extracted              route   +73.0   0.0     -4.7     0         0      17,624        55.8%
 r18  route repair's route, unconverged      repair  n/a     n/a     n/a      0         2,988  n/a           n/a
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====

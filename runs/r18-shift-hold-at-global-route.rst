@@ -1,5 +1,5 @@
 r18: scan-shift hold repaired at global route, on r17's tree
-===========================================================
+============================================================
 
 r18 takes r17's placement and tree (``cts.odb`` of commit 1c99278, ``runs/r17-tree-stage-free-taps-and-leaf-buffers.rst``)
 through global route with the flow of commit 5daefbf, which repairs hold in scan shift at global route beside the
