@@ -282,14 +282,14 @@ check-cells-final: $(BUILD)/final/tsu.odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final/tsu.v
 
 # CI
-# The flow through global placement stops on an unconstrained endpoint, a constraint that names
-# nothing or an unconnected supply; the floorplan check then judges the placed macros.
-ci-flow: $(BUILD)/place_global.odb
+# The flow through placement stops on an unconstrained endpoint, a constraint that names nothing or an unconnected
+# supply; the floorplan check then judges the placed macros, the scan enables and the stitched design.
+ci-flow: $(BUILD)/placed.odb
 	CHECK_ODB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_ODB=$(BUILD)/place_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(PYTHON) scripts/banned_cells.py $(BUILD)/synth/tsu.v
-	$(PYTHON) scripts/banned_cells.py $(BUILD)/place_global.v
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/place_global.v
+	$(PYTHON) scripts/banned_cells.py $(BUILD)/placed.v
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/placed.v
 
 # KIT-UPDATE ECO
 include eco/eco.mk

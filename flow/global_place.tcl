@@ -42,19 +42,21 @@ write_verilog $build/place_global.v
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_input_delay
 set setup_messages [utl::teeStringEnd]
-# Scan inputs left open until the chains are stitched are no endpoints yet.
+# Scan inputs and scan enables, left open until placement, are no endpoints yet.
 if {[regexp {unconstrained endpoints?\.\n((?:  \S+\n?)+)} $setup_messages -> names]} {
   set loose {}
   set unconstrained {}
   foreach name $names {
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 end-3]]]
-    if {[string match */SI $name] && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+    set pin [string range $name end-1 end]
+    if {[string match {*/S[IE]} $name] && $inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] &&
+        [[$inst findITerm $pin] getNet] eq "NULL"} {
       lappend loose $name
     } else {
       lappend unconstrained $name
     }
   }
-  puts "[llength $loose] open scan inputs wait for stitching"
+  puts "[llength $loose] open scan inputs and enables wait for placement"
   if {[llength $unconstrained]} {
     error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
   }

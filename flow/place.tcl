@@ -5,6 +5,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 read_sdc constraints/tsu.sdc
 source flow/report.tcl
 
+# SCAN ENABLE
+# Global placement leaves the scan flops' SE pins open (flow/scan_swap.tcl); they go here to scan_en, where the clock
+# gates' test enables already are, and the electrical repair below buffers the net.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] ne "NULL"} {
+    error "scan enable of [$inst getName] already on [[$pin getNet] getName]"
+  }
+  $pin connect $scan_enable
+  incr enables
+}
+puts "scan: $enables scan enables on [$scan_enable getName]"
+unset inst pin
+
 # TIMING REPAIR
 # Setup is repaired at the slow and fast corners together, with ideal clocks at the planned
 # insertion. Hold waits for the clock tree, where the real skew is known.

@@ -57,3 +57,37 @@ placement stitches the chains, would cut CI by about 14 minutes, below its aim. 
 (setup at the stage +86.5 ps, the reset path to a clock gate's enable, against +125.2 ps), so the change makes a new
 layout. It is held back until the next frozen layout is signed off
 (``runs/r17-tree-stage-free-taps-and-leaf-buffers.rst``).
+
+Trial se1 of 2026-12-25: the change made (the scan flops' SE pins open through global placement, connected to
+``scan_en`` when the placement stage starts, whose electrical repair then buffers the net), from run r18's power-grid
+database (the netlist of commit 1c99278's synthesis), 4 threads, beside run r18's global route:
+
+==========================================  ====================  ====================
+Item                                        r17 (SE connected)    se1 (SE at placement)
+==========================================  ====================  ====================
+global placement                            17 min 52 s           4 min 12 s
+placement, scan enable and stitching        4 min 10 s            not timed
+setup / hold at global placement            +125.2 / -18.9 ps     +86.5 / -18.7 ps
+setup / hold at placement                   +111.1 / -15.8 ps     +137.6 / -15.7 ps
+cells at placement                          94,339                94,335
+setup / hold after the tree stage           +30.2 / +7.0 ps       +84.9 / +9.3 ps
+setup / hold at global route, unrepaired    +6.3 / -5.6 ps        +62.6 / -9.4 ps
+hold buffers at global route, func / shift  414 / 351             586 / 49
+setup / hold at global route, repaired      +59.0 / +7.4 ps       +62.6 / +10.0 ps
+cells and cell area at global route         108,986; 17,624 um2   107,236; 17,500 um2
+==========================================  ====================  ====================
+
+The r17 column is r17's run through the tree stage and r18's global route (``runs/r18-shift-hold-at-global-route.rst``);
+both global routes ran the stage of commit 5daefbf, whose scan-shift constraints were still read with the clock gates
+closed. se1's setup slack is higher at every stage after global placement, its global route needs 172 more hold
+buffers in func and 302 fewer in shift, and its global placement took 4 min 12 s against 17 min 52 s, so the change
+lands. Global placement's own figure is lower (+86.5 against
++125.2 ps, a reset path to a clock gate's enable), since the placer times the design without the scan enable's
+buffers; the placement stage's repair then buffers the net and reads +137.6 ps.
+
+CI now runs the flow through placement (``make place``), so that the floorplan, scan-enable and cell checks judge the
+placed and stitched database, where every SE pin is on ``scan_en``; the flow checks on the placed database passed on
+se1 (0 scan flops or clock gates off ``scan_en``, no banned cell, no SLVT cell), and so did the two view checks on bad
+inputs. The early sign-off run stays on the globally placed database: on se1's placed database its constrained check
+found 16 scan outputs without an output delay in func, since the stitched scan outputs are gated by ``scan_en`` only in
+route repair; on the globally placed one it read SIGNOFF PARTIAL, 4 passed.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs every CI step, counts the outcomes and fails if any step failed.
-# The flow through global placement takes most of the time, and the checks that need no layout run beside it; the steps
+# The flow through placement takes most of the time, and the checks that need no layout run beside it; the steps
 # that read the placed database start when it is written. Each step writes its own log, printed whole when the step ends.
 set -u
 cd "$(dirname "$0")/.."
@@ -96,10 +96,10 @@ bad_view() {
   local view=$1 file=$2 says=$3
   local work=build/views_check_ci/$view
   mkdir -p "$work"
-  VIEW=$view VIEW_CORNER=slow VIEW_ODB=build/tsu/place_global.odb VIEW_OUT=$work \
+  VIEW=$view VIEW_CORNER=slow VIEW_ODB=build/tsu/placed.odb VIEW_OUT=$work \
     openroad -threads 2 -no_init -exit flow/views.tcl > "$work/view_$view.log" 2>&1 || return 1
   python3 tests/cases/bad_views.py "$view" "$work/$file" "$work/bad_$file" || return 1
-  CHECK_VIEW=$view CHECK_FILE=$work/bad_$file CHECK_ODB=build/tsu/place_global.odb \
+  CHECK_VIEW=$view CHECK_FILE=$work/bad_$file CHECK_ODB=build/tsu/placed.odb \
     fails_with "$says" openroad -threads 2 -no_init -exit scripts/check_views.tcl
 }
 
@@ -109,10 +109,11 @@ bad_floorplan() {
   CHECK_ODB=build/tsu/bad_floorplan.odb fails_with "checks failed" openroad -no_init -exit scripts/check_floorplan.tcl
 }
 
-# FLOW THROUGH GLOBAL PLACEMENT
-# Synthesis, floorplan, grid and global placement, which stop on an unconstrained endpoint, a constraint that names
-# nothing or an unconnected supply. make ci-flow then adds its floorplan and cell checks on the same database.
-start flow make global-place
+# FLOW THROUGH PLACEMENT
+# Synthesis, floorplan, grid, global placement and placement with its stitched chains, which stop on an unconstrained
+# endpoint, a constraint that names nothing or an unconnected supply. make ci-flow then adds its floorplan and cell
+# checks on the placed database.
+start flow make place
 
 # REFERENCE MODEL, FUNCTION, FOUR-STATE RESET CHECK
 start model python3 -m pytest -q model
@@ -160,7 +161,9 @@ while [ ${#running[@]} -gt 0 ]; do
   start floorplan-check-sees-bad bad_floorplan
   start lef-check-sees-bad bad_view lef tsu.lef "^FAIL lef: 1 difference"
   start netlist-check-sees-bad bad_view netlist tsu.v "^FAIL netlist: 2 differences"
-  # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
+  # CONSTRAINTS AND TAPS ON THE GLOBALLY PLACED DATABASE
+  # Not on the placed one, whose stitched scan outputs are gated by scan_en, and so constant in func, only in route
+  # repair (flow/scan_out_gate.tcl): until then sign-off's constrained check finds 16 outputs without a delay in func.
   start early signoff_verdict build/signoff/ci_early -j "$jobs" --early build/tsu/place_global.odb
 done
 

@@ -137,11 +137,12 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   agrees with sign-off: setup +78.1 ps at SS and hold -18.0 ps at FF in both (r09's flow report read +261.7 and
   -42.1 ps against sign-off's +111.7 and -5.45). Global-route estimates still read hold 26 ps better than the routed,
   extracted layout (+7.9 against -18.0 ps), and the flow's repair at global route keeps a margin of only 10 ps.
-- CI took 1,513 s and 1,581 s in its last two passing runs, against its 20-minute aim (`runs/ci-time.rst`). Stack
-  samples of the placer's electrical repair show it estimating the scan enable's 25,220-pin net again and again, and
-  the same stage with the scan flops' SE pins left open took 4 min 53 s in place of 18 min 51 s. Connecting them at
-  stitching would bring CI under its aim, but gives a new placement, so it waits until the frozen layout of r17 is
-  signed off.
+- CI took 1,209 s in its last passing run before the scan enables moved to placement, just over its 20-minute aim
+  (`runs/ci-time.rst`). Stack samples of the placer's electrical repair showed it estimating the scan enable's
+  25,220-pin net again and again. The scan flops' SE pins now stay open through global placement and go to `scan_en`
+  when the placement stage starts: global placement took 4 min 12 s in place of 17 min 52 s on trial se1, and CI now
+  runs the flow through placement. No routed layout has been built with this change yet; its placement differs from
+  r17's.
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
@@ -192,8 +193,8 @@ counts as signed off.
 ## Use
 
     make test          # the CI steps: model tests, signoff lock/design/bench/mutants/coverage, the four-state
-                       # reset check, the flow through global placement, the own checks on bad inputs,
-                       # and signoff --early on the placed database
+                       # reset check, the flow through placement, the own checks on bad inputs,
+                       # and signoff --early on the globally placed database
     make place         # synthesis, floorplan, power grid, global and detailed placement into build/tsu/
     make cts           # the clock tree, then setup and hold repair
     make global-route  # global route and repair on its parasitics
