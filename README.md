@@ -143,6 +143,9 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   when the placement stage starts: global placement took 4 min 12 s in place of 17 min 52 s on trial se1, and CI now
   runs the flow through placement. A local `make test` of commit 0db196e from an empty build folder passed all 23
   steps in 777 s. No routed layout has been built with this change yet; its placement differs from r17's.
+- r18's database held 10,078 hold buffers (BUFx2) before route repair, about 9% of its cells: 765 from global route
+  and the rest from the tree stage's hold repair with its 10 ps margin. Where that repair spends them has not been
+  studied (`runs/r18-shift-hold-at-global-route.rst`).
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
