@@ -6,7 +6,7 @@ slow corner and hold at the fast one, with ideal clocks before the clock tree. T
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
 shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
-r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's and r18's rows are
+r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's to r19's rows are
 the flow's own reports; their detailed route rows are the route before repair with its extraction, and their DRC is
 router markers.
 
@@ -43,6 +43,9 @@ r17  route repair's route, stopped          repair  n/a     n/a     n/a      0  
 r18  shift hold at global route, r17 tree   grt     +59.0   0.0     +7.4     0         n/a    17,624        55.8%
 r18  detailed route, extracted              route   +73.0   0.0     -4.7     0         0      17,624        55.8%
 r18  route repair's route, unconverged      repair  n/a     n/a     n/a      0         2,988  n/a           n/a
+r19  SE at placement, shift gates open      placed  +137.6  0.0     -15.7    n/a       n/a    15,716        52.4%
+r19  tree stage                             cts     +84.9   0.0     +9.3     n/a       n/a    17,447        55.5%
+r19  global route, repaired                 grt     +62.6   0.0     +10.0    0         n/a    17,497        55.6%
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:
@@ -65,4 +68,5 @@ Records:
 - r16-closing-stage-held-route.rst
 - r17-tree-stage-free-taps-and-leaf-buffers.rst
 - r18-shift-hold-at-global-route.rst
+- r19-scan-enable-at-placement.rst
 - ci-time.rst: where CI's time goes

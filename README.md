@@ -39,8 +39,10 @@ latest register clock arrival at 322.6 ps (flow extraction, before route repair)
 hold buffers in scan shift by the binner's pins, and that route ended at 2,988 markers, most of them there. The
 cause is in the flow's shift constraints: read with shift's case analysis, OpenSTA stops the clock at the clock gates,
 so the port delays' reference register came from the ungated registers and every binner input's hold read 34 ps worse
-than in func or at sign-off. The flow now reads them with the gates open (`runs/r18-shift-hold-at-global-route.rst`);
-no route has run with that fix yet. r15 stays the frozen block's best layout.
+than in func or at sign-off. The flow now reads them with the gates open (`runs/r18-shift-hold-at-global-route.rst`).
+r19, the first layout with that fix and with the scan enables connected at placement, is built through global route
+(setup +62.6 ps, hold +10.0 ps, 7 shift-hold buffers; `runs/r19-scan-enable-at-placement.rst`) and waits for its
+detailed route. r15 stays the frozen block's best layout.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
 with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
