@@ -43,6 +43,23 @@ foreach inst [$block getInsts] {
   dict set cell_nets [$inst getName] $nets
 }
 
+# Each repair step below prints the cells it added or resized as counted in the database, beside the resizer's own
+# count: in r18 the log's hold repairs reported 19 and 171 buffers, and the database held 396 new hold buffers, all
+# connected and placed, with names in one unbroken sequence.
+set counted 0
+proc count_changed_cells {step} {
+  global block masters counted
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  puts "repair step $step: [expr {$changed - $counted}] cells added or resized in the database"
+  set counted $changed
+}
+
 # The resizer stops (RSZ-0074) where it reads a routed net as a global route that misses a pin, so every signal net's
 # wires are detached while the netlist changes, and given back afterwards to each net whose pins stayed as they were.
 set held [dict create]
@@ -56,6 +73,7 @@ puts "repair: [dict size $held] signal nets with their wires held aside"
 global_route -start_incremental
 source flow/scan_out_gate.tcl
 gate_scan_outputs AND2x2_ASAP7_75t_L
+count_changed_cells "scan-out gates"
 # The gates were made in the database, beside the estimator: the parasitics are estimated and read again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -63,12 +81,14 @@ foreach corner {slow fast} {
 }
 set port_delays [delay_port_registers $early]
 puts "repair: [llength $port_delays] port registers behind a clock buffer"
+count_changed_cells "port-register clock buffers"
 
 # Clock leaf nets whose far pins miss the clock slew limit get buffers near those pins (flow/clock_leaf_split.tcl),
 # ahead of timing repair, which then sees the new clock arrivals. The limit is sign-off's 60 ps at TT, taken at the
 # slow corner, which reads a few ps more on these wire-bound nets.
 source flow/clock_leaf_split.tcl
 split_slow_clock_leaves 60 15 20
+count_changed_cells "clock leaf split"
 source flow/spef_filter.tcl
 
 # PARASITICS OF THE CHANGED NETS
@@ -99,7 +119,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route_repair.spef
 }
 repair_design
+count_changed_cells "electrical"
 repair_timing -setup -repair_tns 100
+count_changed_cells "setup"
 
 # HOLD MARGIN
 # With a 5 ps margin, the flow's repair left sign-off's hold at +0.03 ps at FF on unchanged nets (r12) and -2.26 ps on
@@ -107,10 +129,12 @@ repair_timing -setup -repair_tns 100
 # touched. The margin is 8 ps, in functional mode and in shift.
 set hold_margin 8
 repair_timing -hold -hold_margin $hold_margin
+count_changed_cells "functional hold"
 
 # Hold in scan shift last, since it leaves the session in shift mode (flow/shift_hold.tcl).
 source flow/shift_hold.tcl
 repair_shift_hold constraints/tsu.sdc $hold_margin
+count_changed_cells "shift hold"
 
 # Only the cells locked here are set back to PLACED: the macros, locked since the floorplan, stay so. (r12's and r13's
 # repairs set every locked instance back to PLACED, the 17 macros among them, which the floorplan check on r13's final
