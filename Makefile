@@ -11,7 +11,7 @@ OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 PYTHON   = python3
 LOGS     = $(BUILD)/logs
 
-.PHONY: test synth floorplan pdn global-place place cts global-route route route-repair final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture
+.PHONY: test synth floorplan pdn global-place place cts global-route route route-repair final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture hold-study
 
 # INPUT STAMPS
 # Each stage depends on a stamp of its inputs' content, so a fresh checkout with new file dates rebuilds nothing.
@@ -135,6 +135,13 @@ $(BUILD)/final/tsu.gds: $(BUILD)/final/tsu.odb
 # Insertion delay at SS to every clock pin, SRAMs and clock gates included, against the 350 ps cap.
 insertion-delay: $(BUILD)/cts.odb
 	INSERTION_ODB=$(BUILD)/cts.odb $(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+
+# Hold repair at the tree stage: its buffers taken out, the paths under its margin sorted by cause.
+hold-study: $(BUILD)/cts.odb
+	mkdir -p $(BUILD)/reports
+	HOLD_STUDY_ODB=$(BUILD)/cts.odb HOLD_STUDY_OUT=$(BUILD)/reports/hold_study_paths.txt $(OPENROAD) scripts/hold_study.tcl \
+	  2>&1 | tee $(LOGS)/hold_study.log
+	$(PYTHON) scripts/hold_study.py $(BUILD)/reports/hold_study_paths.txt | tee $(BUILD)/reports/hold_study.txt
 
 check-floorplan: $(BUILD)/floorplan.odb
 	CHECK_ODB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

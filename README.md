@@ -146,8 +146,17 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   runs the flow through placement. A local `make test` of commit 0db196e from an empty build folder passed all 23
   steps in 777 s. No routed layout has been built with this change yet; its placement differs from r17's.
 - r18's database held 10,078 hold buffers (BUFx2) before route repair, about 9% of its cells: 765 from global route
-  and the rest from the tree stage's hold repair with its 10 ps margin. Where that repair spends them has not been
-  studied (`runs/r18-shift-hold-at-global-route.rst`).
+  and the rest from the tree stage's hold repair with its 10 ps margin. `make hold-study` (scripts/hold_study.tcl and
+  hold_study.py) takes the tree stage's 7,724 hold buffers out of r19's tree-stage database and sorts the paths under
+  the margin at the fast corner by cause: 1,886 endpoints, 1,295 from registers and 591 from input ports, worst
+  -54.7 ps (-73.7 ps at the slow corner, which the repair also meets). 1,250 of the register paths cross from one clock
+  gate's branch to another's, mostly between gates on the same tap, and the capture clock comes 42.3 ps after the
+  launch clock on average; 1,232 of them would meet the margin with no skew. The tree builder builds each gate's
+  subtree on its own (`-no_insertion_delay`), so a gate with many registers behind it gets more buffer levels than its
+  neighbours: the skew is between gates' subtrees, not within them. The input ports' registers (axi_rdata 256,
+  bin_data 247, bin_tile 32, APB 39) are clocked 42.6 ps after the input delays' reference register on average, against
+  a minimum input delay of 0. Balancing the gates' subtrees at the tree stage would remove most of these buffers; it
+  needs a new tree and route and has not been tried.
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
@@ -180,7 +189,7 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
 - `flow/`: synthesis (ORFS with our own Yosys script), floorplan, power grid, scan swap, placement, clock tree, global
   and detailed routing, the final stage, and the hand-off views.
 - `scripts/`: own checks (floorplan and pins, SLVT share, cells the kit update bans, insertion delay and skew), the IR
-  feed points, the layout picture, and the CI steps.
+  feed points, the layout picture, the tree stage's hold study, and the CI steps.
 - `tests/`: the model's cases, the scan shift simulation, the four-state reset check and the counter wrap check, each
   with its bad input.
 - `signoff/`: the sign-off configurations `tsu.toml` and `tsu_eco.toml`, the locked limits and the pending list.
@@ -214,5 +223,6 @@ counts as signed off.
     make xprop         # the four-state reset check alone
     make counter-wrap  # the counters' wrap on the RTL, preset by a patch to a copy of the bench
     make picture       # the layout picture, from the final database or from PICTURE_DB
+    make hold-study    # the tree stage's hold paths without its hold buffers, sorted by cause
 
 The test command is `make test`. build/ holds every generated file and is never committed.
