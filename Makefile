@@ -33,7 +33,7 @@ $(eval $(call stamp,global_route,flow/global_route.tcl flow/shift_hold.tcl flow/
 $(eval $(call stamp,global_route_report,flow/global_route_report.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route,flow/detail_route.tcl))
 $(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/scan_out_gate.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
-$(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
+$(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/routing_layers.tcl))
 $(eval $(call stamp,final,flow/final.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
@@ -103,7 +103,8 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha | $(BUILD)/reports/rout
 	openroad -threads $(ROUTE_CORES) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 
 # The routed database is extracted in a session of its own. Any setup, hold or electrical miss left is then repaired on
-# those parasitics, and only the nets it touches are routed again.
+# those parasitics, and the repaired placement is routed again in detail along its global routes, every net anew
+# (flow/route_repair_route.tcl).
 $(BUILD)/route_repair_placed.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
 	$(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/route_extract.log
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log

@@ -16,9 +16,11 @@ foreach key {added removed resized swapped frozen nets_to_route} {
 }
 
 # ROUTE
-# The changed nets are routed incrementally over the whole die, as route repair routes. (A route that holds the kept
-# wires, flow/route_held.tcl, reached no marker on r15's ECO in 24 minutes but crashed writing its result into the
-# database, so it is not used.)
+# The changed nets are routed incrementally over the whole die, beside the kept wires, as the ECO's incremental
+# routing requires; on r15's ECO this reached 0 markers. (Route repair routed so up to r19, and now routes every net
+# again, since its incremental routes of r17 to r19 stopped at hundreds of markers: flow/route_repair_route.tcl. A
+# route that holds the kept wires, flow/route_held.tcl, reached no marker on r15's ECO in 24 minutes but crashed
+# writing its result into the database, so it is not used.)
 source flow/route_incremental.tcl
 if {[dict get $cells nets_to_route] > 0} {
   route_incremental $build/reports/eco_drc.rpt
