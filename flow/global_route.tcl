@@ -17,10 +17,10 @@ estimate_parasitics -global_routing
 report_stage routed_global_before_repair
 
 # REPAIR ON ROUTED PARASITICS
-# Slew and capacitance first, with the scan nets buffered as at placement and a 10% margin for the detailed routes, then
-# setup and hold; the moved cells' nets are routed again.
+# Slew and capacitance first, with the scan nets buffered as at placement (scan_in's too) and a 10% margin for the
+# detailed routes, then setup and hold; the moved cells' nets are routed again.
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc constraints/tsu.sdc
 set_propagated_clock [all_clocks]

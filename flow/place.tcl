@@ -29,8 +29,10 @@ unset inst pin
 estimate_parasitics -placement
 
 # The modes hold scan_en and test_mode constant, so repair would leave their nets, which reach every scan
-# flop, unbuffered. Their case analysis is lifted for the electrical repair alone.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# flop, unbuffered; functional mode holds every scan_in constant too, whose nets stitching later runs to the first
+# flop of each chain (on r19, 300 um from its port for one chain, at 333.5 ps of routed slew against 320). Their case
+# analysis is lifted for the electrical repair alone.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design
 read_sdc constraints/tsu.sdc
 estimate_parasitics -placement
@@ -70,8 +72,9 @@ foreach bterm [$block getBTerms] {
 puts "port buffers after stitching: $port_buffers on [lsort -dictionary $buffered_ports]"
 unset name net iterms driver box location load_pins
 
-# Stitched nets run from flop to flop, some across the die, so they get the electrical repair too.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Stitched nets run from flop to flop, some across the die, so they get the electrical repair too, the scan inputs'
+# nets from their port buffers among them.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 estimate_parasitics -placement
 repair_design
 read_sdc constraints/tsu.sdc

@@ -118,7 +118,15 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route_repair.spef
 }
+# The functional constraints hold scan_en, test_mode and every scan_in constant, and the resizer leaves a constant net
+# alone. On r19 the flow's routed report and sign-off both found the net from a scan_in port buffer to its chain's
+# first flop, 300 um away, at 333.5 ps of slew at the slow corner (limit 320, in both modes), and this repair left it:
+# with scan_in's case analysis lifted, it buffers that net (two buffers) and nothing else. The case analysis is lifted
+# for the electrical repair alone, as at placement and global route.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design
+read_sdc constraints/tsu.sdc
+set_propagated_clock [all_clocks]
 count_changed_cells "electrical"
 repair_timing -setup -repair_tns 100
 count_changed_cells "setup"
