@@ -8,7 +8,7 @@ shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route re
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
 r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's to r19's rows are
 the flow's own reports; their detailed route rows are the route before repair with its extraction, and their DRC is
-router markers.
+router markers, except r19's sign-off row, whose DRC is sign-off's (the router's last report names 530).
 
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC    Std area um2  Util
@@ -46,6 +46,9 @@ r18  route repair's route, unconverged      repair  n/a     n/a     n/a      0  
 r19  SE at placement, shift gates open      placed  +137.6  0.0     -15.7    n/a       n/a    15,716        52.4%
 r19  tree stage                             cts     +84.9   0.0     +9.3     n/a       n/a    17,447        55.5%
 r19  global route, repaired                 grt     +62.6   0.0     +10.0    0         n/a    17,497        55.6%
+r19  detailed route, extracted              route   +100.2  0.0     -3.6     0         0      17,497        55.6%
+r19  route repair's route, unconverged      repair  n/a     n/a     n/a      0         530    n/a           n/a
+r19  sign-off run, with the 530 markers     final   +100.1  0.0     +0.8     0         0      17,521        55.6%
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:

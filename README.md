@@ -40,13 +40,19 @@ hold buffers in scan shift by the binner's pins, and that route ended at 2,988 m
 cause is in the flow's shift constraints: read with shift's case analysis, OpenSTA stops the clock at the clock gates,
 so the port delays' reference register came from the ungated registers and every binner input's hold read 34 ps worse
 than in func or at sign-off. The flow now reads them with the gates open (`runs/r18-shift-hold-at-global-route.rst`).
-r19, the first layout with that fix and with the scan enables connected at placement, is built through global route
-(setup +62.6 ps, hold +10.0 ps, 7 shift-hold buffers; `runs/r19-scan-enable-at-placement.rst`) and waits for its
-detailed route. r15 stays the frozen block's best layout.
+r19, the first layout with that fix and with the scan enables connected at placement, routed with no marker in
+1 h 45 min (setup +100.2 ps, hold -3.6 ps as routed), but route repair's incremental route stopped at 530 markers,
+528 of them between a net routed again and a kept wire. Its sign-off run, markers and all, ends in `SIGNOFF FAIL`
+with 25 checks passed: hold at FF (+0.78 ps) and the port-register skew (42.9 ps at SS) now pass, so slack and clocks
+fail only on r15's pending rows, and electrical fails on one scan-input net at 333.7 ps of slew (limit 320), which
+the flow's repairs had left because functional mode holds scan_in constant. Latest clock arrival 335.2 ps, setup
++100.1 ps (`runs/r19-scan-enable-at-placement.rst`). Route repair's changes are now routed by a whole detailed route,
+and the electrical repairs lift scan_in's case analysis; neither has run on a layout yet. r15 stays the frozen
+block's best layout.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
 with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
-checkout: with three routes it takes about 6 h (see Known weaknesses), so every figure here comes from stages run one
+checkout: with three routes it takes about 7 h (see Known weaknesses), so every figure here comes from stages run one
 at a time on r12's route. There is no release 1.0.
 
 ## RTL freeze
@@ -155,8 +161,11 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   subtree on its own (`-no_insertion_delay`), so a gate with many registers behind it gets more buffer levels than its
   neighbours: the skew is between gates' subtrees, not within them. The input ports' registers (axi_rdata 256,
   bin_data 247, bin_tile 32, APB 39) are clocked 42.6 ps after the input delays' reference register on average, against
-  a minimum input delay of 0. Balancing the gates' subtrees at the tree stage would remove most of these buffers; it
-  needs a new tree and route and has not been tried.
+  a minimum input delay of 0. Trial gb1, on r19's placement from a working copy of the flow, levelled the clock groups
+  before the tree stage's repair: each gate or free tap clocked early got a chain of BUFx4 ahead of it (582 buffers,
+  group means from 218.5-311.5 ps to 284.7-317.0 ps, latest register unchanged). The tree stage's repair then added
+  5,026 hold buffers in place of 7,724, with setup at +73.1 ps against +84.9. It is not in the flow and has not been
+  routed (`runs/r19-scan-enable-at-placement.rst`).
 - Tests: the scan shift simulation now also checks, on the final netlist, that toggling every `scan_in` through 64
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
@@ -166,16 +175,22 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, and the ECO's sign-off extraction the same
   after it, 4.6 ps under the cap. Lifting the latest pins' clock buffers one stage was tried on r15's layout (r17,
   stopped before its route); r16 showed that such lifts, timed from placement, come out later once routed.
-- Routing time still rules out a clean `make signoff` within one working session of this machine. Detailed routes now
-  run on 14 threads: r17's route took 1 h 50 min at a peak of 44.5 GB of the machine's 47 (r12's: 3 h 24 min on 8
-  threads), and route repair's incremental route, which covers the whole die in each of its first two passes,
-  ran its first two passes in 23 and 25 minutes (r15's, on 8 threads: 40 and 41). The stages before routing took 52
-  minutes. With the frozen block's sign-off run and views, the ECO's repair, route and sign-off run and its views, the
-  whole target comes to about 6 h, and to nearly 7 h when a route must start again after DRT-1231, as r17's route
-  repair did. It has not run. The router's peak is now 44.5 to 45.6 GB of the machine's 47. A route that
-  holds the kept wires and routes only the changed nets took 26 to 39 minutes (`flow/route_held.tcl`), but on r16 it
-  left 296 routing and 91 DRC violations that its router did not report (`runs/r16-closing-stage-held-route.rst`), so
-  no stage uses it.
+- Routing time still rules out a clean `make signoff` within one working session of this machine. A whole detailed
+  route takes 1 h 40 min to 1 h 50 min on 14 threads at a peak of 44.1 to 44.5 GB of the machine's 47 (r17 to r19),
+  and nothing sizable can run beside it. r19's stages before routing took about 50 minutes. Route repair's
+  incremental route took 1 h 33 min on r19 with two restarts on DRT-1231, and did not converge on r17, r18 or r19;
+  it is now a whole detailed route of the repaired placement (commit 9dd4924), another 1 h 45 min or so, which has not
+  run. With the frozen block's sign-off run and views, the ECO's repair, route and sign-off run and its views, the
+  whole target then comes to about 7 h. It has not run. It fits a session only if route repair finds nothing to
+  change, so that the second route is skipped: on r19 it changed 16 scan-out gates (made there by design), 6 clock
+  leaves over 60 ps at the slow corner, and hold on 226 endpoints at -3.6 ps, which global route's estimates had
+  read 13.6 ps better. A route that holds the kept wires and routes only the changed nets took 26 to 39 minutes
+  (`flow/route_held.tcl`), but on r16 it left 296 routing and 91 DRC violations that its router did not report
+  (`runs/r16-closing-stage-held-route.rst`), so no stage uses it.
+- The resizer's printed count of functional hold buffers is not a count of what it makes: in r19's route repair it
+  found 226 endpoints and printed 17 buffers, and the database gained 225 (r18: 228 endpoints, 19 printed, and with
+  scan shift's 171 the database gained 396 where 190 were printed). Route repair now prints each step's cells as
+  counted in the database. The cause in the tool has not been traced.
 - In the four-state check the RTL passes through Yosys first, because Icarus reads none of its nested packed arrays
   with a variable index, and the gate-level netlist shows unknowns that come from X pessimism in synthesized adders.
   Only the RTL run is judged.
