@@ -72,6 +72,16 @@ from ``route_repair_placed.odb``.
 The layout picture of the final database is ``runs/r19-routed.png`` (``make picture``), flops by unit as in the
 README's picture of r15.
 
+Route repair again, for the whole route
+---------------------------------------
+
+Route repair then ran again on r19's routed database with the flow of commit 2240968, which lifts scan_in's case
+analysis for its electrical repair (``make -o build/tsu/route.odb BUILD=build/tsu build/tsu/route_repair_placed.odb``,
+about 8 minutes): 16 scan-out gates, 18 clock leaf buffers, 2 buffers on the one scan-input net over its slew limit,
+228 functional hold buffers (227 endpoints; the resizer printed 17) and 3 in scan shift (2 endpoints); 267 cells,
+521 nets. Its ``route_repair_placed.odb`` waits for the whole detailed route of commit 9dd4924
+(``make -o build/tsu/route.odb BUILD=build/tsu final``, about 1 h 45 min on 14 threads).
+
 Sign-off run on the layout with its markers
 -------------------------------------------
 
