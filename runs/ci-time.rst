@@ -96,3 +96,11 @@ Local run of 2026-12-26: ``make test`` in a fresh clone of commit 0db196e with a
 machine with nothing else running. All 23 steps passed in 777 s of wall time (12 min 57 s): the flow through placement
 701 s (global placement 4 min 17 s, placement 3 min 57 s), the sign-off lock, design, bench, mutants and coverage run
 276 s beside it, then the flow checks 34 s and the early sign-off run 76 s. Its placed netlist is byte for byte se1's.
+
+Local run at commit 2240968, whose placement stage lifts scan_in's case analysis for its electrical repairs: ``make
+test`` in a fresh clone with an empty build folder and an empty HOME, beside route repair's 4-thread session on r19.
+All 23 steps passed in 756 s of wall time (12 min 36 s): the flow through placement 682 s, the sign-off lock, design,
+bench, mutants and coverage run 265 s beside it, then the flow checks 33 s and the early sign-off run 74 s. Its placed
+netlist is byte for byte that of a placement stage run of the same commit on r19's globally placed database, and its
+placement figures are r19's (setup +137.6 ps, 94,335 cells): at placement estimates no scan-input net was over its
+slew limit.
