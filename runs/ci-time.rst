@@ -101,5 +101,5 @@ Local run at commit 2240968, whose placement stage lifts scan_in's case analysis
 test`` in a fresh clone with an empty build folder and an empty HOME, beside route repair's 4-thread session on r19.
 All 23 steps passed in 756 s of wall time (12 min 36 s): the flow through placement 682 s, the sign-off lock, design,
 bench, mutants and coverage run 265 s beside it, then the flow checks 33 s and the early sign-off run 74 s. Its placed
-netlist is byte for byte r19's, which the placement stage of commit f2a419f made before the change: at placement
+netlist is byte for byte r19's, which the placement stage of commit 0db196e made (trial se1): at placement
 estimates no scan-input net is over its slew limit, so the lift changes nothing there.
