@@ -2,9 +2,9 @@
 # Route repair's changes are routed by a whole detailed route of the repaired placement: every signal net loses its
 # wires and is routed again along its global route, which route repair kept for the unchanged nets and made again for
 # the changed ones. The stage used to route only the changed nets beside the kept wires (flow/route_incremental.tcl,
-# as the ECO still does). That converged on r15 (0 markers), but not on r17, r18 and r19: 2,988, 2,988 and 530
-# markers stayed from about the fifth pass to the 64th, and on r19 528 of the 530 lay between a net routed again and
-# a kept wire, or on a net routed again alone. The same three layouts' whole detailed routes each ended at 0 markers
+# as the ECO still does). That converged on r15 (0 markers), but not on r17, r18 and r19: r17's was stopped at
+# 1,779 markers, falling by 1% to 3% a pass, r18's stayed at 2,988 and r19's at 530 from about the fifth pass to the
+# 64th, and on r19 528 of the 530 lay between a net routed again and a kept wire, or on a net routed again alone. The same three layouts' whole detailed routes each ended at 0 markers
 # in 1 h 40 min to 1 h 50 min on 14 threads, and r19's incremental route took 1 h 33 min with its two restarts on
 # DRT-1231 (a kept net's pin without an access point). A repair that changed nothing leaves nothing to route.
 source flow/setup.tcl

@@ -64,8 +64,8 @@ on M2 (211) and M3 (191) above all, spread over the die. 528 of the 530 involve 
 cleared for routing: 470 lie between such a net and a kept wire, 58 on such a net alone. 137 of those nets carry
 markers, among them three clock leaves that route repair split (``clknet_1_1__leaf_clknet_free_22``: 23 markers).
 
-r17's and r18's routes after repair also stopped, at 2,988 markers each, while the whole detailed routes of r17, r18
-and r19 each reached 0. Route repair's changes are now routed by a whole detailed route of the repaired placement
+r17's and r18's routes after repair did not converge either (r17's was stopped at 1,779 markers, falling by 1% to 3%
+a pass; r18's stayed at 2,988), while the whole detailed routes of r17, r18 and r19 each reached 0. Route repair's changes are now routed by a whole detailed route of the repaired placement
 along its global routes, which route repair keeps for every net (commit 9dd4924). It has not run yet; on r19 it starts
 from ``route_repair_placed.odb``.
 
