@@ -157,9 +157,9 @@ foreach corner {slow fast} {
 puts [format "ECO repair start: setup WNS %.1f ps, hold WNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# The modes hold scan_en and test_mode constant, so repair would leave their nets, which reach every scan flop,
-# unbuffered. Their case analysis is lifted for the electrical repair alone, as in the flow.
-set test_ports [get_ports -quiet {scan_en test_mode}]
+# The modes hold scan_en, test_mode and every scan_in constant, so repair would leave their nets unbuffered. Their case
+# analysis is lifted for the electrical repair alone, as in the flow.
+set test_ports [get_ports -quiet {scan_en test_mode scan_in*}]
 if {[llength $test_ports]} {
   unset_case_analysis $test_ports
 }

@@ -44,24 +44,30 @@ module tsu_distributor #(
   localparam logic [10:0] SATURATED_COUNT = 11'd1025;
 
   // BINNER SKID BUFFER
+  // Each beat carries the direction as it was when the beat transferred at the port, so a tile waiting here keeps the
+  // direction of its first beat's transfer.
   logic         skid_ready;
+  logic         bin_transfer;
+  logic         port_tile_open;
   logic         beat_valid;
-  logic [146:0] beat;
+  logic [147:0] beat;
   logic [127:0] beat_data;
   logic [1:0]   beat_keep;
   logic         beat_last;
   logic [15:0]  beat_tile;
+  logic         beat_descending;
   logic         advance;
 
   assign bin_ready = skid_ready && reset_n;
+  assign bin_transfer = bin_valid && bin_ready;
 
   tsu_skid_buffer #(
-    .WIDTH (147)
+    .WIDTH (148)
   ) u_bin_skid (
     .clk       (clk),
     .reset_n   (reset_n),
-    .in_valid  (bin_valid && bin_ready),
-    .in_data   ({bin_tile, bin_last, bin_keep, bin_data}),
+    .in_valid  (bin_transfer),
+    .in_data   ({cfg_descending, bin_tile, bin_last, bin_keep, bin_data}),
     .in_enable (cfg_enable),
     .in_ready  (skid_ready),
     .out_valid (beat_valid),
@@ -73,6 +79,16 @@ module tsu_distributor #(
   assign beat_keep = beat[129:128];
   assign beat_last = beat[130];
   assign beat_tile = beat[146:131];
+  assign beat_descending = beat[147];
+
+  // A tile is accepted, and counted, when its first beat transfers at the port.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_tile_open <= 1'b0;
+    end else if (bin_transfer) begin
+      port_tile_open <= !bin_last;
+    end
+  end
 
   // INGRESS STATE
   logic                           tile_open;
@@ -116,7 +132,7 @@ module tsu_distributor #(
   assign needs_port = entries != 2'd0;
   assign completes = beat_last && !empty_tile;
   assign saturated = (entry_count == SATURATED_COUNT) || (dropped && (keep_count != 2'd0));
-  assign descending_now = first ? cfg_descending : open_descending;
+  assign descending_now = first ? beat_descending : open_descending;
 
   // PORT ARBITRATION
   logic                           order_space;
@@ -172,7 +188,7 @@ module tsu_distributor #(
         end
       end
       if (first) begin
-        open_descending <= cfg_descending;
+        open_descending <= beat_descending;
       end
       if (needs_table) begin
         open_slot <= table_write_pointer;
@@ -527,7 +543,7 @@ module tsu_distributor #(
   logic                   order_bypass;
 
   assign order_push = advance && first;
-  assign order_push_data = {next_lane, beat_tile, cfg_descending, empty_tile};
+  assign order_push_data = {next_lane, beat_tile, beat_descending, empty_tile};
   assign order_take = order_valid && order_ready;
   assign order_load = !order_valid || order_take;
   assign order_bypass = order_load && !order_fifo_not_empty && order_push;
@@ -571,7 +587,7 @@ module tsu_distributor #(
       event_drop <= '0;
       idle <= 1'b0;
     end else begin
-      event_tile_in <= order_push;
+      event_tile_in <= bin_transfer && !port_tile_open;
       event_drop <= (advance && dropped) ? keep_count : 2'd0;
       idle <= !beat_valid
            && !tile_open

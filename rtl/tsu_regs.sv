@@ -139,17 +139,10 @@ module tsu_regs #(
       slave_error <= 1'b0;
       slave_read_data <= '0;
       request <= 1'b0;
-      reset_seen <= 1'b0;
     end else begin
       pready <= 1'b0;
       slave_error <= 1'b0;
       slave_read_data <= '0;
-
-      if (core_in_reset) begin
-        reset_seen <= 1'b1;
-      end else if (start && apb_pwrite && word_reset_status && apb_pwdata[0]) begin
-        reset_seen <= 1'b0;
-      end
 
       if (start) begin
         if (!word_core) begin
@@ -175,6 +168,16 @@ module tsu_regs #(
           request <= 1'b0;
         end
       end
+    end
+  end
+
+  // CORE_RESET_SEEN is set by the view of the core reset and cleared only by software, never by presetn, so a core reset
+  // is recorded whichever reset is released first and is seen from the first access after presetn.
+  always_ff @(posedge pclk) begin
+    if (core_in_reset) begin
+      reset_seen <= 1'b1;
+    end else if (apb_reset_n && start && apb_pwrite && word_reset_status && apb_pwdata[0]) begin
+      reset_seen <= 1'b0;
     end
   end
 
