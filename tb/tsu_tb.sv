@@ -189,6 +189,7 @@ module tsu_tb;
   int          plan_count;
   logic [31:0] plan [0:MAX_PLAN-1];
   int          header_at [0:MAX_TILES-1];
+  int          case_end;
 
   task automatic load_case(string name);
     string path;
@@ -208,6 +209,7 @@ module tsu_tb;
       header_at[serial] = position;
       position += 3 + int'(case_word[position + 1][31:16]) + (int'(case_word[position + 1][15:0]) + 1) / 2;
     end
+    case_end = position;
   endtask
 
   function automatic logic [15:0] tile_index(int serial);
@@ -290,6 +292,43 @@ module tsu_tb;
 
   function automatic int egress_beats(int serial);
     return tile_outputs(serial) == 0 ? 1 : (tile_outputs(serial) + 1) / 2;
+  endfunction
+
+  // TILES MADE BY THE BENCH
+  // Depths rise with arrival, so an ascending tile leaves in arrival order and a descending one in reverse.
+  function automatic void set_direction(int serial, bit descending);
+    int entries;
+    int arrival;
+    entries = tile_inputs(serial);
+    case_word[header_at[serial]][15] = descending;
+    for (int position = 0; position < entries; position++) begin
+      arrival = descending ? entries - 1 - position : position;
+      case_word[header_at[serial] + 3 + entries + position / 2][16 * (position % 2) +: 16] = 16'(arrival);
+    end
+  endfunction
+
+  function automatic void add_tile(int entries);
+    int          serial;
+    logic [23:0] depth;
+    serial = tile_count;
+    if (serial == MAX_TILES || case_end + 3 + 2 * entries > CASE_WORDS) begin
+      fail($sformatf("no room for bench tile %0d", serial));
+      return;
+    end
+    header_at[serial] = case_end;
+    case_word[case_end] = {16'hB000 | 16'(serial), 16'h0};
+    case_word[case_end + 1] = {16'(entries), 16'(entries)};
+    case_word[case_end + 2] = 0;
+    depth = 24'(next_random() % 24'h40_0000);
+    for (int arrival = 0; arrival < entries; arrival++) begin
+      case_word[case_end + 3 + arrival] = {depth, 8'(next_random())};
+      depth += 24'(1 + next_random() % 24'h1_0000);
+    end
+    for (int word = 0; word < (entries + 1) / 2; word++)
+      case_word[case_end + 3 + entries + word] = 0;
+    tile_count++;
+    case_end += 3 + entries + (entries + 1) / 2;
+    set_direction(serial, 0);
   endfunction
 
   // AXI ERROR PLAN
@@ -396,6 +435,7 @@ module tsu_tb;
   longint first_out_cycle [0:MAX_TILES-1];
   longint last_out_cycle [0:MAX_TILES-1];
   real    first_out_time [0:MAX_TILES-1];
+  bit     mismatched [0:MAX_TILES-1];
 
   // counts since the last core reset, for the counters
   int     beats_accepted = 0;
@@ -583,9 +623,11 @@ module tsu_tb;
       fail($sformatf("tile %0d (%0d entries) beat %0d: keep %b last %b, expected keep %b last %b", serial, outputs,
                      out_beat, frag_keep, frag_last, keep, last));
     for (int slot = 0; slot < 2; slot++)
-      if (keep[slot] && frag_data[slot * 64 +: 64] !== expected_entry(serial, 2 * out_beat + slot))
+      if (keep[slot] && frag_data[slot * 64 +: 64] !== expected_entry(serial, 2 * out_beat + slot)) begin
+        mismatched[serial] = 1;
         fail($sformatf("tile %0d entry %0d of %0d: got %s, expected %s", serial, 2 * out_beat + slot, outputs,
                        describe(frag_data[slot * 64 +: 64]), describe(expected_entry(serial, 2 * out_beat + slot))));
+      end
     if (frag_last && frag_error !== tile_error(serial))
       fail($sformatf("tile %0d: frag_error %b on the last beat, expected %b", serial, frag_error, tile_error(serial)));
     if (frag_last || last) begin
@@ -837,6 +879,44 @@ module tsu_tb;
                      error, data));
   endtask
 
+  // Holds presetn low for the given number of pclk edges, with a read driven on the port before it rises. The read
+  // must wait and then be served.
+  task automatic apb_read_across_reset(input logic [11:0] address, input int edges, output logic [31:0] read_data,
+                                       output bit error);
+    int waited;
+    apb_busy = 1;
+    read_data = '0;
+    error = 0;
+    presetn = 1'b0;
+    repeat (edges - 2) @(posedge pclk);
+    #DRIVE_DELAY;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    apb_pwdata = next_random();
+    access_started = $realtime;
+    @(posedge pclk);
+    #DRIVE_DELAY apb_penable = 1'b1;
+    @(posedge pclk);
+    #0.41 presetn = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (!apb_pready && waited < 400);
+    if (apb_pready) begin
+      read_data = apb_prdata;
+      error = apb_pslverr;
+    end else begin
+      fail($sformatf("APB read of %03h started in APB reset has no PREADY after 400 pclk cycles", address));
+    end
+    #DRIVE_DELAY;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 0;
+  endtask
+
   // Direction changes that the binner asks for, written while it holds its next beat back.
   initial begin
     forever begin
@@ -871,9 +951,8 @@ module tsu_tb;
     memory.lanes = lanes;
   endtask
 
-  task automatic wait_core_running();
-    logic [31:0] data;
-    int          polls;
+  task automatic wait_core_running(output logic [31:0] data);
+    int polls;
     polls = 0;
     do begin
       apb_read(RESET_STATUS, data);
@@ -1105,6 +1184,87 @@ module tsu_tb;
     gate_serial = -1;
   endtask
 
+  // BINNER STALLED BY HELD EGRESS
+  // The bench's tiles are offered back to back until bin_ready has stayed low for 400 cycles, and the binner is then
+  // held after the tile it has started. boundary is the first tile whose first beat has not transferred.
+  task automatic fill_until_stalled(input int count, input int entries, output int boundary);
+    int low;
+    frag_hold = 1;
+    for (int number = 0; number < count; number++)
+      add_tile(entries);
+    send_limit = tile_count;
+    low = 0;
+    while (low < 400) begin
+      @(posedge clk);
+      low = bin_ready ? 0 : low + 1;
+    end
+    boundary = beat_number == 0 ? send_seq : send_seq + 1;
+    send_limit = (bin_valid || beat_number > 0) ? send_seq + 1 : send_seq;
+    if (boundary >= tile_count)
+      fail($sformatf("all %0d tiles of %0d entries were accepted with egress held", count, entries));
+  endtask
+
+  // A tile counts in TILES_IN when its first beat transfers, also while that beat waits in the skid buffer.
+  task automatic tiles_in_while_stalled();
+    logic [31:0] data;
+    int          boundary;
+    fill_until_stalled(48, 2, boundary);
+    repeat (2000) @(posedge clk);
+    apb_read(TILES_IN, data);
+    $display("registers: TILES_IN reads %0d with the binner stalled, %0d first beats transferred", data, count_tiles_in);
+    if (data !== count_tiles_in)
+      fail($sformatf("TILES_IN reads %0d with the binner stalled, but %0d first beats have transferred", data,
+                     count_tiles_in));
+    frag_hold = 0;
+    send_limit = tile_count;
+    wait_delivered(tile_count);
+  endtask
+
+  // DESCENDING is written while accepted tiles wait at ingress. Tiles whose first beat transferred before the write
+  // stay ascending, and tiles whose first beat transfers after it are descending. No beat may transfer during the
+  // write, so that the bench knows which side of the execute cycle each tile is on.
+  task automatic direction_while_stalled();
+    int     first;
+    int     boundary;
+    int     mark;
+    int     ascending;
+    int     descending;
+    longint write_start;
+    longint write_end;
+    first = tile_count;
+    fill_until_stalled(40, 4, boundary);
+    for (int serial = boundary; serial < tile_count; serial++)
+      set_direction(serial, 1);
+    mark = beats_accepted;
+    write_start = cycle;
+    apb_write(CTRL, 32'h3);
+    write_end = cycle;
+    ctrl_descending = 1;
+    if (beats_accepted != mark)
+      fail($sformatf("%0d beats transferred at the binner during the CTRL write", beats_accepted - mark));
+    for (int number = 0; number < 8; number++) begin
+      add_tile(4);
+      set_direction(tile_count - 1, 1);
+    end
+    send_limit = tile_count;
+    frag_hold = 0;
+    wait_delivered(tile_count);
+
+    ascending = 0;
+    descending = 0;
+    for (int serial = first; serial < tile_count; serial++) begin
+      if (serial < boundary ? first_in_cycle[serial] >= write_start : first_in_cycle[serial] <= write_end)
+        fail($sformatf("tile %0d took its first beat at cycle %0d, on the wrong side of the CTRL write (cycles %0d to %0d)",
+                       serial, first_in_cycle[serial], write_start, write_end));
+      if (!mismatched[serial] && serial < boundary)
+        ascending++;
+      if (!mismatched[serial] && serial >= boundary)
+        descending++;
+    end
+    $display("registers: tiles %0d to %0d took their first beat before the CTRL write, %0d of them left ascending; tiles %0d to %0d after it, %0d left descending",
+             first, boundary - 1, ascending, boundary, tile_count - 1, descending);
+  endtask
+
   // REGISTERS
   task automatic run_registers();
     logic [31:0] data;
@@ -1223,6 +1383,11 @@ module tsu_tb;
     wait_delivered(tile_count);
     check_counters("after the drop sweep");
     check_idle_status(1, 0, "after the drop sweep");
+
+    tiles_in_while_stalled();
+    direction_while_stalled();
+    check_counters("after the stalled binner");
+    check_idle_status(1, 0, "after the stalled binner");
   endtask
 
   // CORE RESET ALONE
@@ -1251,13 +1416,12 @@ module tsu_tb;
     rst_n = 1'b1;
   endtask
 
-  // seen: CORE_RESET_SEEN must be set; otherwise presetn may have cleared it after the core reset ended
-  task automatic restart_core(input logic [39:0] first, input bit seen, input string what);
+  task automatic restart_core(input logic [39:0] first, input string what);
     logic [31:0] data;
-    wait_core_running();
-    apb_read(RESET_STATUS, data);
-    if (data !== 32'h1 && (seen || data !== 32'h0))
-      fail($sformatf("%s: RESET_STATUS reads %08h, expected CORE_RESET_SEEN%s", what, data, seen ? "" : " or nothing"));
+    wait_core_running(data);
+    $display("%s: RESET_STATUS 0x%0h when CORE_IN_RESET reads 0", what, data);
+    if (data !== 32'h1)
+      fail($sformatf("%s: RESET_STATUS reads %08h once the core runs, expected CORE_RESET_SEEN alone", what, data));
     apb_write(RESET_STATUS, 32'h1);
     apb_expect(RESET_STATUS, 0, {what, ": RESET_STATUS cleared"});
     apb_expect(CTRL, 0, {what, ": CTRL"});
@@ -1340,7 +1504,7 @@ module tsu_tb;
         pulse_core_reset(reset_cycles);
       end
       first_access_after_core_reset($sformatf("core reset %0d", round));
-      restart_core(40'h00_4000_0000 + 40'h10_0000 * (round + 1), 1, $sformatf("core reset %0d", round));
+      restart_core(40'h00_4000_0000 + 40'h10_0000 * (round + 1), $sformatf("core reset %0d", round));
 
       // The binner stops after the next two turns of the lanes, which give the last lane a spilled tile again, so
       // that large tiles are left for the later rounds.
@@ -1377,10 +1541,13 @@ module tsu_tb;
     ready_mode = 1;
     ready_percent = 90;
     program_bases(40'h01_0000_0000, 40'h2000);
-    apb_write(RESET_STATUS, 32'h1);
     enable_core(0);
     send_limit = tile_count;
+
+    // CORE_RESET_SEEN stays set from power-up through rounds 0 to 3 and is cleared before round 4
     for (int round = 0; round < 8; round++) begin
+      if (round == 4)
+        apb_write(RESET_STATUS, 32'h1);
       repeat (between(100, 1500)) @(posedge clk);
       fork
         pulse_apb_reset(real'(between(0, 60)) + 0.173);
@@ -1396,7 +1563,7 @@ module tsu_tb;
         fail($sformatf("APB reset %0d: an access with the core running answered PSLVERR", round));
       wait (presetn);
       apb_expect(ID, 32'h5453_0100 | lanes, $sformatf("first access after APB reset %0d", round));
-      apb_expect(RESET_STATUS, 0, $sformatf("RESET_STATUS after APB reset %0d", round));
+      apb_expect(RESET_STATUS, round < 4 ? 32'h1 : 32'h0, $sformatf("RESET_STATUS after APB reset %0d", round));
       apb_expect(CTRL, 1, $sformatf("CTRL after APB reset %0d", round));
       for (int lane = 0; lane < lanes; lane++)
         apb_expect(SPILL_BASE + 12'(4 * lane), {3'b0, memory.base[lane][39:11]},
@@ -1407,6 +1574,7 @@ module tsu_tb;
   endtask
 
   // BOTH RESETS
+  // CORE_RESET_SEEN reads 1 from the first access after presetn in every round, whichever reset is released first.
   task automatic run_both_resets();
     release_resets();
     read_identity();
@@ -1416,11 +1584,14 @@ module tsu_tb;
     program_bases(40'h00_2000_0000, 40'h1800);
     enable_core(0);
     send_limit = tile_count;
-    for (int round = 0; round < 4; round++) begin
-      real core_start;
-      real core_length;
-      real apb_start;
-      real apb_length;
+    for (int round = 0; round < 6; round++) begin
+      real         core_start;
+      real         core_length;
+      real         apb_start;
+      real         apb_length;
+      logic [31:0] status;
+      logic [31:0] wanted;
+      bit          error;
       repeat (between(300, 3000)) @(posedge clk);
       #(real'(between(0, 99)) * 0.0173);
       case (round)
@@ -1449,41 +1620,65 @@ module tsu_tb;
           apb_length = 10.0 * real'(between(4, 12));
         end
       endcase
-      fork
-        begin
-          #core_start rst_n = 1'b0;
-          #0.001;
-          next_tile_of(600);
-          #(core_length - 0.001) rst_n = 1'b1;
-        end
-        begin
-          #apb_start presetn = 1'b0;
-          #apb_length presetn = 1'b1;
-          apb_expect(ID, 32'h5453_0100 | lanes, $sformatf("first access after presetn, round %0d", round));
-          if (round == 1) begin
-            apb_expect(RESET_STATUS, 32'h3, "RESET_STATUS, core still in reset after presetn");
-            apb_expect_error(0, CTRL, "CTRL read, core still in reset after presetn");
+      while (apb_busy)
+        @(posedge pclk);
+      $display("both_resets round %0d at %0.3f ns: binner at tile %0d of %0d", round, $realtime, send_seq, tile_count);
+      if (round < 4) begin
+        fork
+          begin
+            #core_start rst_n = 1'b0;
+            #0.001;
+            next_tile_of(600);
+            #(core_length - 0.001) rst_n = 1'b1;
           end
-          if (round == 2)
-            apb_expect(RESET_STATUS, 32'h0, "RESET_STATUS, core released long before presetn");
-        end
-      join
-      if (round == 2)
-        restart_after_apb_reset($sformatf("both resets, round %0d", round));
-      else
-        restart_core(40'h00_2000_0000 + 40'h10_0000 * (round + 1), round == 1, $sformatf("both resets, round %0d", round));
+          begin
+            #apb_start presetn = 1'b0;
+            #apb_length presetn = 1'b1;
+            apb_read(RESET_STATUS, status);
+          end
+        join
+      end else begin
+
+        // Power-up cases counted in edges: round 4 releases presetn after the core view has ended, and round 5 has
+        // a read waiting on the APB port when presetn rises, with the core still in reset. The binner goes on with
+        // its next tile, because the case has six 600-entry tiles and the earlier rounds use them up.
+        fork
+          begin
+            rst_n = 1'b0;
+            repeat (round == 4 ? reset_cycles : 200) @(posedge clk);
+            #0.3 rst_n = 1'b1;
+          end
+          begin
+            if (round == 4) begin
+              presetn = 1'b0;
+              repeat (10) @(posedge pclk);
+              #0.41 presetn = 1'b1;
+              apb_read(RESET_STATUS, status);
+            end else begin
+              apb_read_across_reset(RESET_STATUS, 4, status, error);
+              if (error)
+                fail("RESET_STATUS read waiting across presetn answered PSLVERR");
+            end
+          end
+        join
+      end
+      $display("both_resets round %0d: RESET_STATUS 0x%0h at first access", round, status);
+
+      // CORE_IN_RESET is free in rounds 0 and 3
+      wanted = {30'b0, status[1] === 1'b1, 1'b1};
+      if (round == 1 || round == 5)
+        wanted[1] = 1'b1;
+      if (round == 2 || round == 4)
+        wanted[1] = 1'b0;
+      if (status !== wanted)
+        fail($sformatf("both resets, round %0d: RESET_STATUS reads %08h at the first access after presetn, expected %s",
+                       round, status, (round == 0 || round == 3) ? "CORE_RESET_SEEN" : $sformatf("%08h", wanted)));
+      if (round == 1)
+        apb_expect_error(0, CTRL, "CTRL read, core still in reset after presetn");
+      restart_core(40'h00_2000_0000 + 40'h10_0000 * (round + 1), $sformatf("both resets, round %0d", round));
     end
     wait_delivered(tile_count);
     check_counters("after both resets");
-  endtask
-
-  // After presetn has cleared CORE_RESET_SEEN, the core's own reset values still show that it was reset.
-  task automatic restart_after_apb_reset(input string what);
-    wait_core_running();
-    apb_expect(CTRL, 0, {what, ": CTRL"});
-    check_counters(what);
-    program_bases(40'h00_2000_0000 + 40'h40_0000, 40'h1800);
-    enable_core(0);
   endtask
 
   // RESETS ACROSS AN APB ACCESS
@@ -1494,6 +1689,8 @@ module tsu_tb;
     real         span;
     int          okay;
     int          refused;
+    int          steps;
+    bit          seen;
     string       outcome;
     release_resets();
     read_identity();
@@ -1537,7 +1734,7 @@ module tsu_tb;
       if (!done || data !== 0)
         fail($sformatf("sweep step %0d (%s): first access after the reset gave done %b PSLVERR %b data %08h", step,
                        outcome, done, error, data));
-      wait_core_running();
+      wait_core_running(data);
       apb_expect(SPILL_BASE, 0, $sformatf("sweep step %0d (%s): SPILL_BASE_0 after the core reset", step, outcome));
     end
     $display("core reset sweep: %0d accesses answered OKAY, %0d PSLVERR", okay, refused);
@@ -1545,12 +1742,19 @@ module tsu_tb;
       fail("the core reset sweep did not reach both outcomes");
 
     // APB reset at every pclk quarter of a write: it executes once or not at all, and never as a phantom
+    // CORE_RESET_SEEN, left set by the core resets, is cleared half way and must keep its value across each presetn.
     okay = 0;
-    for (int step = 0; step < 4 * int'(span / 10.0) + 8; step++) begin
+    steps = 4 * int'(span / 10.0) + 8;
+    seen = 1;
+    for (int step = 0; step < steps; step++) begin
       logic [31:0] old_value;
       logic [31:0] new_value;
       old_value = 32'h0100_0000 + step;
       new_value = 32'h0200_0000 + step;
+      if (step == steps / 2) begin
+        apb_write(RESET_STATUS, 32'h1);
+        seen = 0;
+      end
       apb_write(SPILL_BASE + 12'h4, old_value);
       apb_write(CTRL, 32'h2);
       fork
@@ -1572,8 +1776,10 @@ module tsu_tb;
         fail($sformatf("APB reset sweep step %0d: a write answered OKAY did not execute", step));
       apb_expect(CTRL, 32'h2, $sformatf("APB reset sweep step %0d: CTRL, no phantom access", step));
       apb_expect(SPILL_BASE, 0, $sformatf("APB reset sweep step %0d: SPILL_BASE_0, no phantom access", step));
+      apb_expect(RESET_STATUS, 32'(seen), $sformatf("APB reset sweep step %0d: RESET_STATUS after presetn", step));
     end
-    $display("APB reset sweep: %0d writes executed", okay);
+    $display("APB reset sweep: %0d writes executed, RESET_STATUS read after %0d presetn pulses with CORE_RESET_SEEN set and %0d with it clear",
+             okay, steps / 2, steps - steps / 2);
   endtask
 
   // DIRECTED TILES
@@ -1718,6 +1924,8 @@ module tsu_tb;
     memory.seed = 32'h1357_9BDF ^ (32'(seed) * 32'h85EB_CA6B);
     foreach (spills_seen[serial])
       spills_seen[serial] = 0;
+    foreach (mismatched[serial])
+      mismatched[serial] = 0;
     foreach (spilled_delivered[lane])
       spilled_delivered[lane] = 0;
     load_case(case_name);
