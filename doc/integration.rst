@@ -37,7 +37,8 @@ Resets
   block by a part of a tile.
 - The release order among these four is free, because the block accepts no tile and issues no AXI request until software
   sets ``CTRL.ENABLE``.
-- ``presetn`` also resets the APB master. A ``presetn`` alone leaves the ``clk`` domain sorting, with its registers intact.
+- ``presetn`` also resets the APB master. A ``presetn`` alone leaves the ``clk`` domain sorting, with its registers intact,
+  and leaves ``RESET_STATUS.CORE_RESET_SEEN`` as it was.
 - Each reset must be held for its minimum length, given in the specification, section Resets. The two resets may assert and
   release in any order.
 - After leaving test mode, both resets must be applied.
@@ -54,8 +55,9 @@ After power-up, with both resets applied:
 4. Write ``CTRL`` with ENABLE set, and DESCENDING as needed.
 
 After any core reset, the clk registers hold their reset values and ENABLE is 0, so ``bin_ready`` stays low. Software sees
-the reset as ``CORE_RESET_SEEN`` set, or as an access answered with PSLVERR. It then repeats steps 1 to 4. Tiles that were in
-flight are lost, and the binner and the fragment front end start again from their own reset.
+the reset as ``CORE_RESET_SEEN`` set, whichever reset was released first, or as an access answered with PSLVERR. It
+then repeats steps 1 to 4. Tiles that were in flight are lost, and the binner and the fragment front end start again
+from their own reset.
 
 DESCENDING may be changed at any time and applies from the next tile. To move the spill regions, software holds the binner
 between tiles, waits until ``STATUS.IDLE`` reads 1 and then writes the bases. Clearing ENABLE instead would stop a tile half

@@ -146,13 +146,14 @@ Binner transfers
 - ``bin_ready`` is 0 while the core is in reset, while ``CTRL.ENABLE`` is 0, and while the order queue, the tile table or
   staging is full.
 - A tile's first beat is the first beat after reset or after a beat with ``bin_last`` set. ``bin_tile`` is sampled on it
-  and ignored on the tile's other beats.
+  and ignored on the tile's other beats. The tile takes ``CTRL.DESCENDING`` as it is in the cycle in which this beat
+  transfers, and counts in ``TILES_IN`` at that transfer.
 - ``bin_keep`` is 11 on every beat but a tile's last, which may carry 11, 01 or 00. The value 10 is taken as 00. A beat
   with ``bin_keep`` other than 11 and ``bin_last`` clear is not allowed, and the block's response to it is not specified.
 - Entries past the 1024th of a tile are dropped, and a beat that carries only dropped entries is still accepted. Its
   ``bin_last`` still ends the tile.
-- The link carries up to two entries a cycle. The block sustains one entry a cycle on tiles of up to 256 entries. Larger
-  tiles spill, and back to back at 1024 entries the block takes about 0.36 entries a cycle (testbench run ``spill``).
+- The link carries up to two entries a cycle. The block sustains one entry a cycle on 256-entry tiles. Larger tiles
+  spill, and back to back at 1024 entries the block takes about 0.36 entries a cycle (testbench run ``spill``).
 
 
 Fragment front end transfers
@@ -197,8 +198,9 @@ Order and arbitration
 - Read addresses are granted to lanes per burst, in turn among the lanes that have a refetch pending.
 - Write responses and read data are routed to the lane given by their ID. Each lane uses one ID, so its responses come back
   in the order of its requests. Read data of different lanes may interleave beat by beat.
-- ``axi_bready`` and ``axi_rready`` are 1 whenever the core is out of reset. A lane issues a read address only when its
-  refetch buffer has room for all 8 beats, so read data is never stalled.
+- ``axi_bready`` and ``axi_rready`` are 1 whenever the core is out of reset, from the third ``clk`` edge after ``rst_n``
+  rises. A lane issues a read address only when its refetch buffer has room for all 8 beats, so read data is never
+  stalled.
 - A lane reads a run only after that run's write response has arrived. Lanes with regions placed by the rules of the
   Asahikawa-TSU integration notes never share an address, so the order of their requests is free.
 - There are no exclusive accesses.
@@ -218,11 +220,12 @@ APB transfers
   write flag and write data until ``apb_pready`` is 1.
 - ``apb_pready`` is a flop, so every access has at least one wait state. Accesses to ``clk`` registers cross into ``clk``
   and back, and take several ``pclk`` cycles. The master must not assume a count.
-- ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is 1. ``apb_prdata`` is 0 with
-  ``apb_pslverr`` and carries no meaning on a write.
+- ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is 1. ``apb_prdata`` is 0 on a read
+  answered with ``apb_pslverr`` and carries no meaning on a write.
 - Each access executes at most once, and once for each ``apb_pready``.
 - An access to an unmapped address completes with ``apb_pslverr`` 1 and has no effect.
-- A write to a read-only register or field is ignored and completes with OKAY. Reads of unused bits return 0.
+- A write to a read-only register or field is ignored and completes with OKAY. Reads of unused bits return 0, and writes
+  to them are ignored.
 
 Core reset
 ----------
@@ -233,6 +236,8 @@ The ``pclk`` side holds its own view of the core reset, which ``RESET_STATUS.COR
   completes with ``apb_pslverr`` 1. This covers an access started while the core is in reset and an access that a core
   reset cuts while it crosses.
 - After ``rst_n`` rises, accesses to ``clk`` registers keep answering ``apb_pslverr`` until ``CORE_IN_RESET`` reads 0.
+  The view ends at the fourth ``pclk`` edge after ``rst_n`` rises, so an access that starts at the fifth edge or later
+  reads ``CORE_IN_RESET`` 0.
 - ``RESET_STATUS`` and ``ID`` answer normally throughout.
 - An access answered OKAY executed exactly once in the ``clk`` domain. An access answered with ``apb_pslverr`` either did
   not execute or was wiped by the reset, and in both cases the ``clk`` registers hold their reset values afterwards.
@@ -245,6 +250,7 @@ APB reset
   executes there once, so an abandoned write may or may not have landed. No access executes that the master did not
   start.
 - An access that starts before the APB slave has left reset waits with ``apb_pready`` low and is then served normally.
+- ``presetn`` leaves ``RESET_STATUS.CORE_RESET_SEEN`` as it was.
 
 
 Registers
@@ -278,7 +284,7 @@ Registers are 32 bits wide at byte addresses. The domain column gives the clock 
      - RESET_STATUS
      - W1C, RO
      - ``pclk``
-     - 0x0000_0000
+     - 0x0000_0001 once both resets end
      - [0] CORE_RESET_SEEN (W1C), [1] CORE_IN_RESET (RO)
    * - 0x00C
      - ID
@@ -336,12 +342,15 @@ ENABLE             While 0, ``bin_ready`` is 0.
 DESCENDING         The tiles that follow are sorted in descending depth.
 DROP_ERROR         Set when an entry is dropped past the 1024th of a tile.
 AXI_ERROR          Set on a write response or read beat other than OKAY.
-IDLE               1 when no tile is held anywhere in the block and every lane is idle.
-CORE_RESET_SEEN    Set while the ``pclk`` side sees the core in reset. It is 0 after ``presetn`` and set again at
-                   once if the core is in reset, so it reads 1 after a power-up with both resets.
+IDLE               1 when no tile is held anywhere in the block and every lane is idle. It reads 0 from the third
+                   cycle after a tile's first beat transfers, and 1 from the third cycle after the last transfer
+                   at any port, which is a tile's last beat at egress.
+CORE_RESET_SEEN    Set at the ``pclk`` edge after the one at which CORE_IN_RESET rises, and cleared only by
+                   writing 1 to it while the core is out of reset. ``presetn`` leaves it, so it records every
+                   core reset whatever the order of the resets, and reads 1 after a power-up with both resets.
 CORE_IN_RESET      The ``pclk`` side's live view of the core reset.
-TILES_IN           Counts at a tile's first beat at the binner.
-TILES_OUT          Counts at a tile's last beat at egress.
+TILES_IN           Counts when a tile's first beat transfers at the binner.
+TILES_OUT          Counts when a tile's last beat transfers at egress.
 DROPPED            Counts dropped entries, up to two in a cycle.
 AXI_ERRORS         Counts each write response and each read beat other than OKAY, up to two in a cycle.
 SPILLS             Counts when a spill's write address is accepted.
@@ -352,7 +361,10 @@ Counters are 32 bits wide. They wrap, are cleared by the core reset and ignore w
 Same-cycle and mid-tile outcomes
 --------------------------------
 
-A ``clk`` register access executes in one ``clk`` cycle, the execute cycle.
+A ``clk`` register access executes in one ``clk`` cycle, the execute cycle, which lies between the access's start and
+its ``apb_pready``. A read includes an event at a port when its execute cycle comes two or more cycles after the cycle
+of the transfer for ``TILES_IN``, ``TILES_OUT``, ``SPILLS``, ``AXI_ERRORS`` and ``AXI_ERROR``. ``DROPPED`` and
+``DROP_ERROR`` take a dropped entry when its beat leaves the binner skid buffer, three or more cycles after its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +381,10 @@ A ``clk`` register access executes in one ``clk`` cycle, the execute cycle.
    * - DESCENDING written while a tile is arriving
      - applies from the next tile whose first beat is accepted after the execute cycle
    * - ENABLE cleared while a tile is arriving
-     - ``bin_ready`` falls a few cycles after the execute cycle, in mid-tile too. Beats already accepted are sorted as
-       usual, and the tile continues when ENABLE is set again.
+     - ``bin_ready`` is 0 from the second cycle after the execute cycle, in mid-tile too. Beats already accepted are
+       sorted as usual, and the tile continues when ENABLE is set again.
    * - ENABLE set
-     - ``bin_ready`` may rise a few cycles after the execute cycle
+     - ``bin_ready`` may rise from the second cycle after the execute cycle
    * - SPILL_BASE_L written while lane L holds a tile
      - the tile keeps the base that the lane latched at its first spill, and the new value applies from the next tile's
        first spill

@@ -153,10 +153,11 @@ Order
 Within a tile the entries are sorted by depth alone, and entries of equal depth keep their arrival order. Tiles leave in
 arrival order.
 
-``CTRL.DESCENDING`` selects descending depth. It is sampled on a tile's first beat and travels with the tile in the tile
-table and the order queue. For a descending tile the distributor stores the complement of the depth, so the comparators
-always sort ascending, and egress complements it back with the tile's own copy of the bit. A descending tile therefore
-leaves in descending depth order, stable, with its depths unchanged.
+``CTRL.DESCENDING`` selects descending depth. It is sampled on a tile's first beat as the beat transfers at the binner
+port, and travels with the beat through the binner skid buffer and then with the tile in the tile table and the order
+queue. For a descending tile the distributor stores the complement of the depth, so the comparators always sort
+ascending, and egress complements it back with the tile's own copy of the bit. A descending tile therefore leaves in
+descending depth order, stable, with its depths unchanged.
 
 
 Distributor
@@ -172,6 +173,8 @@ empty tile goes to no lane, takes no turn and only enters the order queue.
   resources.
 - The order queue holds 16 tiles. It records each tile's lane, index, direction and whether it is empty. ``bin_ready`` falls
   while the order queue, the tile table or staging is full.
+- Tiles that egress has taken from the order queue, and beats waiting in the binner skid buffer, come on top of the
+  queue's 16 tiles, so the number of tiles in the block is not fixed by the queue.
 - The input link to each lane is credited, as described under Lane FIFOs, wake and idle.
 - The distributor raises a lane's wake signal at least one cycle before the first entry of a tile reaches that lane, and
   holds it until the tile's last entry is sent and every credit is back.
@@ -285,10 +288,11 @@ lane time per tile, final pass overlapped                            906
 
 The final pass (256 cycles) overlaps the insertion of the lane's next tile.
 
-A lane fed back to back takes exactly 906 cycles for each 256-entry tile, which leaves 118 cycles (11.5%) of the 1,024 that
-four lanes give it. The delay from a tile's last entry into the lane to its first entry out is a constant 658 cycles for tiles
-of 129 to 256 entries, and shorter but also fixed for smaller tiles with merge passes. Spilled tiles and tiles of at most four
-runs go straight to their final pass.
+A lane fed back to back takes exactly 906 cycles for each 256-entry tile, which leaves 118 cycles (11.5%) of the 1,024
+that four lanes give it. The delay from a tile's last entry into the lane to its first entry out is fixed for each run
+count and follows the formula above, so it grows with the tile. At 256 entries it is 658 cycles, and about 670 cycles from the
+tile's last beat at the binner to its first beat at egress. Spilled tiles and tiles of at most four runs go straight to
+their final pass.
 
 Three lanes would give each lane 768 cycles a tile, less than the 906 it needs, so four is the smallest lane count that
 reaches one entry a cycle.
@@ -339,7 +343,8 @@ An AXI error response sets ``STATUS.AXI_ERROR`` and counts in ``AXI_ERRORS``. Th
 ``frag_error`` set, and its content is defined:
 
 - A run whose spill write failed is not refetched, and its 256 entries are dropped.
-- A refetch read with an error response delivers the data returned.
+- A refetch read with an error response delivers the data returned. If that data came back altered, the tile may leave
+  its entries out of order.
 
 The fragment front end discards flagged tiles.
 
@@ -430,15 +435,15 @@ A reset of one domain alone has these effects:
        and any access that the reset cuts while it crosses, complete with ``PSLVERR``.
    * - ``presetn`` alone
      - Keeps sorting and keeps every register. It finishes its half of an open handshake and executes no new access.
-     - The APB slave returns to idle and abandons a half-done access. ``CORE_RESET_SEEN`` clears, and is set again at once
-       if the core is in reset.
+     - The APB slave returns to idle and abandons a half-done access. ``CORE_RESET_SEEN`` keeps its value.
 
 Enable
 ------
 
 ``CTRL.ENABLE`` resets to 0, and ``bin_ready`` stays low until software sets it. Software programs the spill bases first,
 so that no tile can spill to a base left at its reset value. The sticky bit ``RESET_STATUS.CORE_RESET_SEEN`` in the ``pclk``
-domain tells software that the core was reset and needs this sequence again.
+domain tells software that the core was reset and needs this sequence again. Only a software write clears it, so it
+records a core reset whatever the order in which the two resets are released.
 
 Modes
 -----
@@ -512,7 +517,7 @@ The floorplan script computes the outline from the netlist it reads, so it follo
 RTL freeze
 ----------
 
-The RTL is frozen at commit 48112a1, the last change to ``rtl/``. From there on an RTL change needs a reason from a
+The RTL is frozen at commit 52a358a, the last change to ``rtl/``. From there on an RTL change needs a reason from a
 report, a review finding or a failing test, and the change names it. The outline is fixed with the freeze:
 
 ==========  =====================  ==========================
