@@ -23,8 +23,8 @@ KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", re.M)
 WRAP_CHECK = re.compile(r"WRAP CHECK (.+): register (\w+) reads (\w+), expected (\w+)$")
 VERDICT = re.compile(r"registers: .*, (\d+) errors$")
 
-# wrap_expect calls in the patch: 5 on TILES_IN and TILES_OUT, 3 on DROPPED
-EXPECTED_CHECKS = 8
+# wrap_expect calls in the patch: 6 on TILES_IN and TILES_OUT, 3 on DROPPED
+EXPECTED_CHECKS = 9
 RUN_LIMIT_S = 1200
 
 VERILATOR = [

@@ -57,8 +57,10 @@ at a time on r12's route. There is no release 1.0.
 
 ## RTL freeze
 
-The RTL is frozen at commit 48112a1, the last change to `rtl/`. A later RTL change needs a reason from a report, a review
-finding or a failing test. The outline is fixed with it: the die is 282.906 x 202.770 um and the core 280.746 x 200.610 um,
+The RTL is frozen at commit 52a358a, the last change to `rtl/`. A later RTL change needs a reason from a report, a review
+finding or a failing test; that one has four, cases of `test=registers` and `test=both_resets` that fail on the RTL of
+commit 48112a1 (a tile's direction and its TILES_IN count taken behind the binner skid buffer, and a core reset lost
+from CORE_RESET_SEEN across `presetn`). Runs r12 to r19 are layouts of the RTL of 48112a1, and r20 is the first of 52a358a. The outline is fixed with it: the die is 282.906 x 202.770 um and the core 280.746 x 200.610 um,
 1.08 um in from each die edge. The sign-off configuration holds the die's width and height as goals.
 
 ## Targets and results
@@ -122,11 +124,22 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   This rests on reasoning and simulation, not on a proof.
 - Three branches are not covered (99.4%): the `test_mode` arm of the reset synchronizer, a clk-register access starting
   while the previous acknowledge is still high, and one arm of the lane's spill record gather.
+- The direction case at the end of `test=registers` holds egress until the binner stalls, writes DESCENDING, and then
+  requires every tile whose first beat transferred before the write to leave ascending and every later one descending.
+  The bench cannot see the execute cycle, so it requires that no beat transfers during the whole access; a first beat
+  in the execute cycle itself is not tested. Only one tile waits in the binner skid buffer at the write, and that tile
+  alone tells the RTL of 48112a1 from that of 52a358a.
+- `test=both_resets` now runs six rounds. Its case has six 600-entry tiles, which the first rounds use up, so the run
+  delivers 7 of the 32 tiles it accepts (16 of 36 before the two power-up rounds were added).
+- CORE_RESET_SEEN is set at the `pclk` edge after the one at which CORE_IN_RESET rises, as the interface states, so one
+  access starting at that edge reads RESET_STATUS 0x2 in a core reset alone. A probe outside the bench saw it in 20 of
+  80 phase steps; the bench does not check that edge.
 - The lane's group overrun bound of 12 cycles, on which the fixed final-pass schedule rests, was searched exhaustively for
   runs of 8, 12 and 16 entries only.
 - The counters' wrap is checked on the RTL only, by `tests/counter_wrap` (`make counter-wrap`). A patch on a copy of
   the bench presets TILES_IN, TILES_OUT and DROPPED near 2^32 in `test=registers` by force and release on their flops,
-  and 8 APB reads check the counts at the preset and across the wrap. Without the preset all 8 fail, which CI shows.
+  and 9 APB reads check the counts at the preset and across the wrap. Without the preset the first 8 fail and the run
+  stops at the bench's error limit before the ninth, which CI shows.
   The sign-off bench itself wraps no counter: counting there takes at least 2^31 cycles (two dropped entries a cycle),
   and the bench may not reach inside `dut`, because it runs unchanged on gate-level and mutant netlists. The wrap is
   therefore not checked on any netlist or mutant, and the patch must follow any edit of the bench.
