@@ -6,7 +6,7 @@ slow corner and hold at the fast one, with ideal clocks before the clock tree. T
 own extraction; DRC there counts router markers and deck violations beyond the stock ones. r12's sign-off hold is the
 shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route repair. r13's DRC is sign-off's; the
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
-r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's to r19's rows are
+r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's to r20's rows are
 the flow's own reports; their detailed route rows are the route before repair with its extraction, and their DRC is
 router markers, except r19's sign-off row, whose DRC is sign-off's (the router's last report names 530).
 
@@ -49,6 +49,10 @@ r19  global route, repaired                 grt     +62.6   0.0     +10.0    0  
 r19  detailed route, extracted              route   +100.2  0.0     -3.6     0         0      17,497        55.6%
 r19  route repair's route, unconverged      repair  n/a     n/a     n/a      0         530    n/a           n/a
 r19  sign-off run, with the 530 markers     final   +100.1  0.0     +0.8     0         0      17,521        55.6%
+r20  RTL of 52a358a, r19's flow             placed  +165.4  0.0     -13.9    n/a       n/a    15,813        52.6%
+r20  tree stage                             cts     +121.7  0.0     +7.8     n/a       n/a    17,567        55.7%
+r20  global route, repaired                 grt     +88.5   0.0     +10.0    0         n/a    17,603        55.8%
+r20  detailed route, extracted              route   +116.9  0.0     -4.9     0         0      17,603        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:
@@ -72,4 +76,5 @@ Records:
 - r17-tree-stage-free-taps-and-leaf-buffers.rst
 - r18-shift-hold-at-global-route.rst
 - r19-scan-enable-at-placement.rst
+- r20-rtl-52a358a.rst
 - ci-time.rst: where CI's time goes

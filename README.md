@@ -11,49 +11,31 @@ an APB register port on its own 100 MHz clock.
 Final layout of run r15 after route repair (commit dd09627), flops by unit: lanes 0 to 3 in blue, orange, green and red,
 distributor purple, egress pink, AXI master cyan, registers olive (other cells grey, macros hatched).
 
-**The design is not signed off.** The RTL is frozen, with the outline. The block is placed on its designed floorplan with
-16 scan chains, its clock tree is built from the `clk` pin, and run r15 is r12's routed layout repaired on its extracted
-parasitics (scan outputs gated by `scan_en`, slow clock leaves split behind buffers at their sinks, hold repaired in
-func and in scan shift), routed again with no marker and streamed to GDS. Its whole sign-off run ends in
-`SIGNOFF OPEN` with 26 checks passed; the three misses left are each in `signoff/pending` with figure and cause:
-hold at FF is -1.69 ps on one endpoint, a port register of the AXI master is clocked 72.1 ps after the mean of the
-port registers (limit 62.5 ps), and the latest clock arrival is 339.5 ps, under the 350 ps cap and over the 320 ps
-target at freeze. The last two come from the free register taps' leaf buffers, which the tree builder placed about
-50 um from their sinks: a buffer at the sinks, which the clock slew limit needs, adds a stage and its wire (runs
-r13 to r15, `runs/r15-route-repair-leaf-split-near-buffered.rst`); the fix belongs to the tree stage and needs a new
-route. Routing, DRC, LVS, IR drop (2.42%), electrical, sdc, equivalence and the floorplan check pass.
+**The design is not signed off.** The RTL is frozen at commit 52a358a, with the outline. That commit changed the RTL
+after layout had started, for four failing bench cases (see RTL freeze), so every routed layout before r20 is of the
+RTL of commit 48112a1 and is no longer the frozen block.
 
-The kit-update ECO (`eco/`, `signoff/tsu_eco.toml`, `doc/eco.rst`) has run on r15: 67 cells added, 0.06% of the
-frozen cells against the 8% limit, routed again with no marker (`runs/r15-eco.rst`). Its sign-off run passes 28 checks,
-hold at FF (+3.84 ps) and the `frozen` check among them, and fails only the port-register skew that it carries from
-the frozen block: 75.1 ps at SS, in `signoff/pending` as the ECO's rows. Its latest clock arrival is 345.4 ps, within
-the 350 ps cap. A second sign-off run with those rows ends in `SIGNOFF OPEN`. Both view sets are built and checked.
-A trial closing stage after route repair (r16) lifted late port registers' clocks and routed with the kept wires held.
-It failed sign-off (`runs/r16-closing-stage-held-route.rst`). A clean rebuild with the tree stage's fix for the late
-port register (r17: free register taps of at most 50 um, leaf buffers at their registers) routed with no marker in
-1 h 50 min on 14 threads, with the port registers within -46.5 and +34.9 ps of their mean at global route; but its
-route repair added 636 hold buffers for scan shift at once, and its route did not converge where most of them sit,
-by the binner's input pins, so it was stopped before sign-off (`runs/r17-tree-stage-free-taps-and-leaf-buffers.rst`).
-r18 repaired scan-shift hold at global route instead, on r17's tree: it routed with no marker in 1 h 40 min, with the
-latest register clock arrival at 322.6 ps (flow extraction, before route repair), but its route repair still added
-hold buffers in scan shift by the binner's pins, and that route ended at 2,988 markers, most of them there. The
-cause is in the flow's shift constraints: read with shift's case analysis, OpenSTA stops the clock at the clock gates,
-so the port delays' reference register came from the ungated registers and every binner input's hold read 34 ps worse
-than in func or at sign-off. The flow now reads them with the gates open (`runs/r18-shift-hold-at-global-route.rst`).
-r19, the first layout with that fix and with the scan enables connected at placement, routed with no marker in
-1 h 45 min (setup +100.2 ps, hold -3.6 ps as routed), but route repair's incremental route stopped at 530 markers,
-528 of them between a net routed again and a kept wire. Its sign-off run, markers and all, ends in `SIGNOFF FAIL`
-with 25 checks passed: hold at FF (+0.78 ps) and the port-register skew (42.9 ps at SS) now pass, so slack and clocks
-fail only on r15's pending rows, and electrical fails on one scan-input net at 333.7 ps of slew (limit 320), which
-the flow's repairs had left because functional mode holds scan_in constant. Latest clock arrival 335.2 ps, setup
-+100.1 ps (`runs/r19-scan-enable-at-placement.rst`). Route repair's changes are now routed by a whole detailed route,
-and the electrical repairs lift scan_in's case analysis; neither has run on a layout yet. r15 stays the frozen
-block's best layout.
+Run r20 is the first layout of the frozen RTL, built by the flow from an empty build folder on the designed floorplan
+with 16 scan chains and its clock tree from the `clk` pin (`runs/r20-rtl-52a358a.rst`). Its detailed route ended with
+no marker in 2 h 11 min on 14 threads; as routed, with the flow's extraction, setup is +116.9 ps at SS and hold
+-4.9 ps at FF. Route repair then gated the 16 scan outputs, split 3 slow clock leaves, buffered 3 nets over their slew
+limit and repaired hold in func and in scan shift (186 cells), and the repaired placement is routed again in whole, a
+stage that has not yet run to its end on any layout. r20 has no sign-off run, and the kit-update ECO has not run on it.
+
+On the RTL of commit 48112a1, run r15 (r12's route, repaired and routed again) is the best layout: `SIGNOFF OPEN`
+with 26 checks passed, its three misses in `signoff/pending` (hold at FF -1.69 ps on one endpoint, a port register
+72.1 ps from the port registers' mean against 62.5 ps, latest clock arrival 339.5 ps against the 320 ps target at
+freeze). Its kit-update ECO (`eco/`, `signoff/tsu_eco.toml`, `doc/eco.rst`) added 67 cells, 0.06% of the frozen cells,
+and its sign-off run ends in `SIGNOFF OPEN` with 28 checks passed, open on the port-register skew carried from r15
+(`runs/r15-eco.rst`). r19, on the same RTL, routed with no marker and met both of r15's hold and skew misses (hold
++0.78 ps, skew 42.9 ps at SS), but its route repair's incremental route stopped at 530 markers
+(`runs/r19-scan-enable-at-placement.rst`), which is why route repair now routes every net again. The table below gives
+r15 and its ECO until r20 has a sign-off run.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
-with its own sign-off run, checks and views, in three phases side by side. That target has not run from a clean
-checkout: with three routes it takes about 7 h (see Known weaknesses), so every figure here comes from stages run one
-at a time on r12's route. There is no release 1.0.
+with its own sign-off run, checks and views, in three phases side by side. It has not run from a clean checkout: with
+two whole detailed routes of about 2 h each, the ECO's route and three sign-off runs it takes about 8 h (see Known
+weaknesses). There is no release 1.0.
 
 ## RTL freeze
 
@@ -65,7 +47,7 @@ from CORE_RESET_SEEN across `presetn`). Runs r12 to r19 are layouts of the RTL o
 
 ## Targets and results
 
-| Target | Required | Frozen block, run r15 | ECO of r15 |
+| Target | Required | Run r15, RTL of 48112a1 | ECO of r15 |
 |---|---|---|---|
 | Sign-off | `SIGNOFF PASS` | **`SIGNOFF OPEN`**, 26 checks passed; hold at FF, port-register skew and the insertion target open (signoff/pending) | **`SIGNOFF FAIL`**, 28 checks passed; port-register skew failed, since pending as the ECO's rows (second run with them: **`SIGNOFF OPEN`**, 28 passed, open: clocks) |
 | Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | 1.00000 |
@@ -86,13 +68,14 @@ from CORE_RESET_SEEN across `presetn`). Runs r12 to r19 are layouts of the RTL o
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 841,490 um of wire | 841,610 um of wire |
 | Netlist against RTL | proved equal | rtl and equiv pass | rtl and equiv pass |
 | Scan | 16 chains, shifted through | 16 chains pass on r15's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | not simulated on the ECO netlist; gate-level bench passes |
-| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples (`make xprop`, on the RTL) | same RTL |
+| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples (`make xprop`, on the RTL of 52a358a) | n/a |
 | Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | same logic |
-| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | mutants pass |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | coverage passes |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20), on the RTL and bench of 52a358a | n/a |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches (470 of 473), on the RTL and bench of 52a358a | n/a |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, each checked | built; LEF, netlist and Liberty checks pass | built; LEF, netlist and Liberty checks pass |
 
-Run r15 is r12's layout (built through global routing with the flow of commit 3e8705d, routed at commit 155fcdf), taken
+The rows that come from the RTL and the bench alone (egress rate, reset state, mutants, coverage) are of the frozen RTL
+of commit 52a358a; every other row is of r15, a layout of the RTL of commit 48112a1. Run r15 is r12's layout (built through global routing with the flow of commit 3e8705d, routed at commit 155fcdf), taken
 through route repair, its route, the final stage and the sign-off run with the flow and constraints of commit dd09627
 (SIGNOFF OPEN, recorded in `runs/signoff.csv`). Since the constraints changed after r12's route (commit b96cd05), a
 clean `make signoff` rebuilds every stage and has not yet run. r13 and r14 are in `runs/`, r12's repaired layout and
@@ -188,16 +171,15 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, and the ECO's sign-off extraction the same
   after it, 4.6 ps under the cap. Lifting the latest pins' clock buffers one stage was tried on r15's layout (r17,
   stopped before its route); r16 showed that such lifts, timed from placement, come out later once routed.
-- Routing time still rules out a clean `make signoff` within one working session of this machine. A whole detailed
-  route takes 1 h 40 min to 1 h 50 min on 14 threads at a peak of 44.1 to 44.5 GB of the machine's 47 (r17 to r19),
-  and nothing sizable can run beside it. r19's stages before routing took about 50 minutes. Route repair's
-  incremental route took 1 h 33 min on r19 with two restarts on DRT-1231, and did not converge on r17, r18 or r19;
-  it is now a whole detailed route of the repaired placement (commit 9dd4924), another 1 h 45 min or so, which has not
-  run. With the frozen block's sign-off run and views, the ECO's repair, route and sign-off run and its views, the
-  whole target then comes to about 7 h. It has not run. It fits a session only if route repair finds nothing to
-  change, so that the second route is skipped: on r19 it changed 16 scan-out gates (made there by design), 6 clock
-  leaves over 60 ps at the slow corner, and hold on 226 endpoints at -3.6 ps, which global route's estimates had
-  read 13.6 ps better. A route that holds the kept wires and routes only the changed nets took 26 to 39 minutes
+- Routing time rules out a clean `make signoff` within one working session of this machine. A whole detailed route
+  takes 1 h 40 min to 2 h 11 min on 14 threads at a peak of 44.1 to 45.0 GB of the machine's 47 (r17 to r20), and
+  nothing sizable can run beside it. r20's stages before routing took 46 minutes, its route extraction and route repair
+  11. Route repair's changes are routed by a second whole detailed route (commit 9dd4924), since the incremental route
+  did not converge on r17, r18 or r19. With the frozen block's sign-off run and views, the ECO's repair, route and
+  sign-off run and its views, the whole target comes to about 8 h. It fits a session only if route repair finds
+  nothing to change, so that the second route is skipped: on r20 it changed 16 scan-out gates (made there by design),
+  3 clock leaves over 60 ps at the slow corner, 3 nets over their slew limit, and hold on 160 endpoints at -4.9 ps
+  and on 3 in scan shift. A route that holds the kept wires and routes only the changed nets took 26 to 39 minutes
   (`flow/route_held.tcl`), but on r16 it left 296 routing and 91 DRC violations that its router did not report
   (`runs/r16-closing-stage-held-route.rst`), so no stage uses it.
 - The resizer's printed count of functional hold buffers is not a count of what it makes: in r19's route repair it
