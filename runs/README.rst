@@ -53,6 +53,7 @@ r20  RTL of 52a358a, r19's flow             placed  +165.4  0.0     -13.9    n/a
 r20  tree stage                             cts     +121.7  0.0     +7.8     n/a       n/a    17,567        55.7%
 r20  global route, repaired                 grt     +88.5   0.0     +10.0    0         n/a    17,603        55.8%
 r20  detailed route, extracted              route   +116.9  0.0     -4.9     0         0      17,603        55.8%
+r20  whole route after repair, final stage  final   +125.9  0.0     -7.5     0         0      n/a           n/a
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:

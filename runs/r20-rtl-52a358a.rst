@@ -49,3 +49,27 @@ Against r19 as routed: setup +116.9 against +100.2 ps, hold -4.9 against -3.6 ps
 against 265 (267 with the scan_in fix). The port registers on ``clk`` have a mean arrival of 244.5 ps in the flow's
 routed view, none more than 50 ps early or late. The first detailed route took 26 minutes longer than r19's
 (1 h 45 min), in longer passes over the whole die: 38,438 markers after the first pass.
+
+Route after repair and final stage
+----------------------------------
+
+==================================  ============  ==================================================================
+Stage                               Time          Result
+==================================  ============  ==================================================================
+whole route after repair            2 h 14 min    0 markers (38,449 after the first pass, 4,632, 3,239, then 0);
+                                                  peak 45.1 GB
+final stage                         4 min         flow report setup +125.9 ps, **hold -7.5 ps** at the fast corner
+==================================  ============  ==================================================================
+
+The whole route after repair converged where r19's incremental one had not. A timing session on the final database
+with the flow's extraction (4 threads) finds 3 endpoints under 0 ps at the fast corner and no other under the 8 ps
+margin, all three in egress::
+
+  u_egress.u_frag_skid.out_valid$_SDFFE_PN0P_/SI   -7.46 (VIOLATED)
+  u_egress.held_valid$_SDFFE_PN0P_/D               -5.65 (VIOLATED)
+  u_egress.half_valid$_SDFFE_PN0P_/D               -4.29 (VIOLATED)
+
+The first is the scan input that r19 left at 333.7 ps of slew and that route repair now buffers. Route repair timed
+its new nets from placement, and the routed nets came out faster. Fixing three endpoints needs a repair routed
+incrementally, as the kit-update ECO's route is (67 cells on r15, no marker), and not a third whole route. r20 has no
+sign-off run. The layout picture of the final database is ``runs/r20-routed.png`` (``make picture``).

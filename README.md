@@ -19,8 +19,11 @@ Run r20 is the first layout of the frozen RTL, built by the flow from an empty b
 with 16 scan chains and its clock tree from the `clk` pin (`runs/r20-rtl-52a358a.rst`). Its detailed route ended with
 no marker in 2 h 11 min on 14 threads; as routed, with the flow's extraction, setup is +116.9 ps at SS and hold
 -4.9 ps at FF. Route repair then gated the 16 scan outputs, split 3 slow clock leaves, buffered 3 nets over their slew
-limit and repaired hold in func and in scan shift (186 cells), and the repaired placement is routed again in whole, a
-stage that has not yet run to its end on any layout. r20 has no sign-off run, and the kit-update ECO has not run on it.
+limit and repaired hold in func and in scan shift (186 cells), and the repaired placement was routed again in whole,
+with no marker in 2 h 14 min. The final stage's report reads setup +125.9 ps and hold -7.5 ps at FF, on 3 endpoints
+in egress, which route repair had timed from placement; every other endpoint keeps its 8 ps margin. They need a
+repair routed incrementally, like the kit-update ECO's. r20 has no sign-off run, and the kit-update ECO has not run
+on it.
 
 On the RTL of commit 48112a1, run r15 (r12's route, repaired and routed again) is the best layout: `SIGNOFF OPEN`
 with 26 checks passed, its three misses in `signoff/pending` (hold at FF -1.69 ps on one endpoint, a port register
@@ -175,7 +178,8 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   takes 1 h 40 min to 2 h 11 min on 14 threads at a peak of 44.1 to 45.0 GB of the machine's 47 (r17 to r20), and
   nothing sizable can run beside it. r20's stages before routing took 46 minutes, its route extraction and route repair
   11. Route repair's changes are routed by a second whole detailed route (commit 9dd4924), since the incremental route
-  did not converge on r17, r18 or r19. With the frozen block's sign-off run and views, the ECO's repair, route and
+  did not converge on r17, r18 or r19. On r20 that route reached 0 markers in 2 h 14 min and left hold at -7.5 ps on
+  3 endpoints that route repair had timed from placement, so one more, incrementally routed repair is still needed. With the frozen block's sign-off run and views, the ECO's repair, route and
   sign-off run and its views, the whole target comes to about 8 h. It fits a session only if route repair finds
   nothing to change, so that the second route is skipped: on r20 it changed 16 scan-out gates (made there by design),
   3 clock leaves over 60 ps at the slow corner, 3 nets over their slew limit, and hold on 160 endpoints at -4.9 ps
