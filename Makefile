@@ -11,7 +11,7 @@ OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 PYTHON   = python3
 LOGS     = $(BUILD)/logs
 
-.PHONY: test synth floorplan pdn global-place place cts global-route route route-repair final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture hold-study
+.PHONY: test synth floorplan pdn global-place place cts global-route route route-repair close final gds ci-flow check-floorplan check-cells insertion-delay scan-shift picture hold-study
 
 # INPUT STAMPS
 # Each stage depends on a stamp of its inputs' content, so a fresh checkout with new file dates rebuilds nothing.
@@ -34,6 +34,8 @@ $(eval $(call stamp,global_route_report,flow/global_route_report.tcl flow/routin
 $(eval $(call stamp,route,flow/detail_route.tcl))
 $(eval $(call stamp,route_repair,flow/route_extract.tcl flow/route_repair.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/scan_out_gate.tcl flow/route_incremental.tcl flow/port_skew.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 $(eval $(call stamp,route_repair_route,flow/route_repair_route.tcl flow/routing_layers.tcl))
+$(eval $(call stamp,close,flow/close_extract.tcl flow/close_repair.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
+$(eval $(call stamp,close_route,flow/close_route.tcl flow/route_incremental.tcl flow/routing_layers.tcl))
 $(eval $(call stamp,final,flow/final.tcl flow/clock_cells.tcl flow/extract.tcl flow/report.tcl constraints/tsu.sdc))
 
 .PHONY: FORCE
@@ -68,6 +70,7 @@ cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/grt.odb $(BUILD)/reports/routed_global.txt
 route: $(BUILD)/route.odb
 route-repair: $(BUILD)/route_repaired.odb
+close: $(BUILD)/route_closed.odb
 final: $(BUILD)/final/tsu.odb
 gds: $(BUILD)/final/tsu.gds
 
@@ -112,7 +115,18 @@ $(BUILD)/route_repair_placed.odb: $(BUILD)/route.odb $(STAMPS)/route_repair.sha
 $(BUILD)/route_repaired.odb: $(BUILD)/route_repair_placed.odb $(STAMPS)/route_repair_route.sha
 	openroad -threads $(ROUTE_CORES) -no_init -exit flow/route_repair_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log
 
-$(BUILD)/final/tsu.odb: $(BUILD)/route_repaired.odb $(STAMPS)/final.sha
+# CLOSING ROUND
+# The routed repair is extracted in a session of its own, and hold, setup and the electrical limits are repaired once
+# more on those parasitics; the few nets changed are then routed incrementally beside the kept wires, on the routing
+# stages' threads (flow/close_repair.tcl).
+$(BUILD)/close_placed.odb: $(BUILD)/route_repaired.odb $(STAMPS)/close.sha
+	$(OPENROAD) flow/close_extract.tcl 2>&1 | tee $(LOGS)/close_extract.log
+	$(OPENROAD) flow/close_repair.tcl 2>&1 | tee $(LOGS)/close_repair.log
+
+$(BUILD)/route_closed.odb: $(BUILD)/close_placed.odb $(STAMPS)/close_route.sha
+	openroad -threads $(ROUTE_CORES) -no_init -exit flow/close_route.tcl 2>&1 | tee $(LOGS)/close_route.log
+
+$(BUILD)/final/tsu.odb: $(BUILD)/route_closed.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # GDS

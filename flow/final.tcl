@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route_repaired.odb
+read_db $build/route_closed.odb
 restrict_cells
 source flow/clock_cells.tcl
 

@@ -121,7 +121,10 @@ Tree-stage hold repair
 
 ``make hold-study`` (commit f19dbc4) takes the tree stage's 7,724 hold buffers out of r19's tree-stage database,
 joins each one's loads back to its input, and times the design as the tree stage does. At the fast corner 1,886
-endpoints are under the 10 ps margin, worst -54.7 ps (-73.7 ps at the slow corner):
+endpoints are under 0 ps, worst -54.7 ps (-73.7 ps at the slow corner). (The study was meant to list the endpoints
+under the 10 ps margin, but its report bound, written as 10e-12, was read in the constraints' unit of ps, so it
+listed those under 1e-11 ps; the paths between 0 and 10 ps are not counted here. Corrected in the script with the
+closing round of r20.)
 
 - 1,295 paths start at registers. 1,250 of them cross from one clock gate's subtree to another's, most often between
   gates on the same tap, and the capture clock comes 42.3 ps after the launch clock on average. 1,232 would meet the
@@ -136,7 +139,7 @@ or tap, up to the latest group mean, with no group's latest register past the tr
 buffers ahead of 287 of the 334 groups; group means went from 218.5-311.5 ps to 284.7-317.0 ps, and the latest
 register stayed at 326.1 ps. After the stage's repair: 5,026 hold buffers against 7,724 (2,669 endpoints found
 against 3,834), setup +73.1 against +84.9 ps, latest register 332.7 against 329.0 ps after legalization. The hold study
-of gb1 finds 569 register paths and 565 port paths under the margin; the port registers are still clocked 33.9 ps
+of gb1 finds 569 register paths and 565 port paths under 0 ps; the port registers are still clocked 33.9 ps
 after the reference. Its global route (21 min 44 s on 4 threads, beside r19's sign-off run) added 608 functional and 8 shift hold
 buffers by the resizer's count, and its stage report reads setup +53.2 ps and hold +8.8 ps with 105,099 cells and
 17,360.7 um2 (r19: +62.6 / +10.0 ps, 107,194 cells, 17,496.8 um2). gb1 ran from a working copy of the flow with the

@@ -44,5 +44,7 @@ read_sdc constraints/tsu.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "HOLD STUDY hold WNS %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 10e-12 \
+# Slack bounds are in the constraints' time unit (ps for this kit): the margin is converted from seconds.
+report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max [sta::time_sta_ui 10e-12] \
   -format full_clock_expanded -digits 1 > $::env(HOLD_STUDY_OUT)

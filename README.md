@@ -152,8 +152,9 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   steps in 777 s. No routed layout has been built with this change yet; its placement differs from r17's.
 - r18's database held 10,078 hold buffers (BUFx2) before route repair, about 9% of its cells: 765 from global route
   and the rest from the tree stage's hold repair with its 10 ps margin. `make hold-study` (scripts/hold_study.tcl and
-  hold_study.py) takes the tree stage's 7,724 hold buffers out of r19's tree-stage database and sorts the paths under
-  the margin at the fast corner by cause: 1,886 endpoints, 1,295 from registers and 591 from input ports, worst
+  hold_study.py) takes the tree stage's 7,724 hold buffers out of r19's tree-stage database and sorts the paths at the
+  fast corner by cause. r19's study listed the endpoints under 0 ps, not under the 10 ps margin, since its bound was
+  read in ps as 10^-11 (the script now converts it): 1,886 endpoints, 1,295 from registers and 591 from input ports, worst
   -54.7 ps (-73.7 ps at the slow corner, which the repair also meets). 1,250 of the register paths cross from one clock
   gate's branch to another's, mostly between gates on the same tap, and the capture clock comes 42.3 ps after the
   launch clock on average; 1,232 of them would meet the margin with no skew. The tree builder builds each gate's
