@@ -25,7 +25,9 @@ The ECO
 ``make eco`` runs two OpenROAD sessions on the frozen final database, which it only reads:
 
 1. ``eco/eco.tcl`` extracts the frozen layout with the updated rules in a session of its own and times it, then, with
-   every frozen cell's wires held aside, swaps any banned cell for its allowed twin, repairs slew and capacitance,
+   every frozen cell's wires held aside, swaps any banned cell for its allowed twin, buffers the far loads of signal
+   nets whose extracted slew is over 288 ps at either corner (``eco/slew_split.tcl``: the resizer times a net it
+   repairs from placement, and so left r20's worst net at 323.5 ps against 320), repairs slew and capacitance,
    buffers clock leaf nets whose far pins miss the clock slew limit, repairs setup and hold in func, and hold again in
    scan shift. Only new and resized cells move: every other cell is locked around legalization. Nets that gained, lost
    or moved a pin lose their wires; every other net keeps its frozen wires.

@@ -12,7 +12,7 @@ ECO_SDC   ?= constraints/tsu.sdc
 ECO_LOGS   = $(ECO_BUILD)/logs
 ECO_SIGNOFF = build/signoff/tsu_eco
 
-$(eval $(call stamp,eco,eco/eco.tcl eco/eco_setup.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl eco/start_parasitics.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
+$(eval $(call stamp,eco,eco/eco.tcl eco/eco_setup.tcl eco/slew_split.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl eco/start_parasitics.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
 $(eval $(call stamp,eco_route,eco/eco_route.tcl eco/eco_setup.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
 
 .PHONY: eco eco-repair eco-gds eco-signoff eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells

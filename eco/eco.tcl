@@ -163,6 +163,11 @@ set test_ports [get_ports -quiet {scan_en test_mode scan_in*}]
 if {[llength $test_ports]} {
   unset_case_analysis $test_ports
 }
+# Nets whose far loads miss the slew limit on their extracted wires, which repair_design, timing them from placement,
+# leaves (eco/slew_split.tcl). The threshold keeps 32 ps, a tenth of the 320 ps limit, for the sign-off extraction at
+# FF, which read the frozen block's worst pin 17.6 ps above its SS figure (314.2 against 296.6 ps, r20).
+source eco/slew_split.tcl
+split_slow_signal_nets 288 15 20 BUFx4_ASAP7_75t_L
 repair_design
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -179,6 +184,9 @@ split_slow_clock_leaves 60 15 20
 source flow/spef_filter.tcl
 set stale [dict create]
 foreach net_name $::clock_leaf_split_nets {
+  dict set stale $net_name 1
+}
+foreach net_name $::slew_split_nets {
   dict set stale $net_name 1
 }
 foreach inst [$block getInsts] {

@@ -7,19 +7,19 @@ tsu,bench_spill_input_rate,0.3598
 tsu,bench_staging_idle_cycles,0
 tsu,bench_steady_end_ns,15995.6
 tsu,bench_steady_start_ns,4475.62
-tsu,cell_area_um2,17641.2
+tsu,cell_area_um2,17622.9
 tsu,core_area_um2,56320.5
 tsu,die_area_um2,57364.8
 tsu,excepted_endpoints,764
 tsu,exceptions,10
-tsu,hold_slack_ns,-0.001694
+tsu,hold_slack_ns,0.006319
 tsu,max_delays_ns,1.25
 tsu,period_ns,1.25
-tsu,power_mw,84.5928
-tsu,setup_slack_ns,0.078037
-tsu,synth_cells,96355
-tsu,timed_endpoints,105230
-tsu,wire_length_um,841486
+tsu,power_mw,84.6805
+tsu,setup_slack_ns,0.125905
+tsu,synth_cells,97664
+tsu,timed_endpoints,105248
+tsu,wire_length_um,833320
 tsu_eco,bench_egress_rate,1
 tsu_eco,bench_handover_idle_cycles,0
 tsu_eco,bench_spill_egress_rate,0.36007
