@@ -41,6 +41,20 @@ proc split_slow_signal_nets {threshold near span buffer} {
       puts "SLEW SPLIT $name: driven by a port, left to repair_design"
       continue
     }
+    # A tie cell's output has no timing arc, so the timer's slew on its net comes from no drive, and a buffer behind it
+    # takes that slew at its own input (r20's ECO at commit 75658e3: four BUFx4 behind a TIELO read 0.71 to 2.21 ns at
+    # sign-off, where the SRAM pins they replaced were not listed). Such a net carries a constant and is left as it is.
+    set inputs 0
+    foreach mterm [[[$driver getInst] getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        incr inputs
+      }
+    }
+    if {!$inputs} {
+      puts [format "SLEW SPLIT %s (%.1f ps): driven by %s, which has no input, left as it is" $name $figures \
+        [[[$driver getInst] getMaster] getName]]
+      continue
+    }
     lassign [$driver getAvgXY] - driver_x driver_y
     set far {}
     foreach iterm $sinks {
