@@ -42,33 +42,29 @@ and the ECO's hand-off views.
 Figures
 -------
 
-The ECO ran on r15, the best routed layout of the frozen block (``runs/r15-route-repair-leaf-split-near-buffered.rst``),
-with the flow of commit e2044e3; its record is ``runs/r15-eco.rst``.
+The ECO ran on r20, the signed-off layout of the frozen block (``runs/r20-rtl-52a358a.rst``), with the flow of commit
+75658e3; its record is ``runs/r20-eco.rst``.
 
 ==========================  ===================================  ===================================  ==================================
 Figure                      frozen block, installed kit          frozen block, updated kit, before    ECO database, updated kit, after
 ==========================  ===================================  ===================================  ==================================
-setup slack, func, SS       +78.0 ps (sign-off run of r15)       +65.8 ps (ECO's extraction, slow)    +65.8 ps (ECO sign-off run)
-hold slack, func, FF        -1.69 ps (sign-off run of r15)       -1.5 ps (ECO's extraction, fast)     +3.84 ps (ECO sign-off run)
-latest clock arrival, clk   339.5 ps (insertion-delay script,    345.4 ps (ECO's extraction)          345.4 ps (insertion-delay script
-                            r15's sign-off SPEF)                                                      on the ECO sign-off SPEF)
-changed standard cells      n/a                                  n/a                                  67 of 109,094, 0.06% (limit 8%)
+setup slack, func, SS       +125.9 ps (sign-off run of r20)      +109.5 ps (ECO's extraction, slow)   +109.8 ps (ECO sign-off run)
+hold slack, func, FF        +6.32 ps (sign-off run of r20)       +7.3 ps (ECO's extraction, fast)     +7.33 ps (ECO sign-off run)
+latest clock arrival, clk   315.7 ps (insertion-delay script,    320.0 ps (ECO's extraction)          320.0 ps (ECO's extraction)
+                            r20's sign-off SPEF)
+worst signal slew           314.2 ps at FF (sign-off run)        323.5 ps at slow, 11 pins of one     2.21 ns, 4 pins (ECO sign-off
+                                                                 net (ECO's extraction)               run), see below
+changed standard cells      n/a                                  n/a                                  22 of 108,540, 0.02% (limit 8%)
 ==========================  ===================================  ===================================  ==================================
 
-The middle column comes from ``eco/eco.tcl``'s own extraction of r15 with the updated rules and the kit's per-cut via
-resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``). The repair session added 67 cells and resized
-and removed none. Its log names 9 buffers on the 4 clock leaf nets that the higher capacitance took over the slew
-limit, 12 hold buffers for func and 5 for shift (shift hold -0.7 ps before, +8.0 ps after, in the flow's view), and no
-slew repair; it does not itemize the other 41 cells. 124 nets were routed again, incrementally over the whole die, in
-1 h 41 min at a peak of 45.1 GB: 192 markers after the first pass, then 10, 14 and 0. The flow's report after the
-ECO reads setup +65.8 ps at the slow corner and hold +3.8 ps at the fast one. The changed-instance share is
-``scripts/changed_cells.py`` on the ECO sign-off run's report against the frozen DEF (``make eco-changed-cells``), and
-sign-off's own ``frozen`` check reads the same 0.06%.
-
-The ECO's sign-off run (``signoff run signoff/tsu_eco.toml -j 8 --record``) passes 28 checks, the ``frozen`` check among
-them, and fails ``clocks``: the frozen block's port-register skew, carried through the kit update, reads 75.1, 69.5 and
-66.3 ps at SS, TT and FF against 62.5, with ``u_axi_master.fetch_data_valid[3]`` at 320.0 ps against the mean of
-244.9 ps at SS (r15: 314.3 and 242.2). The ECO sizes and buffers and leaves the frozen clock tree as it is, so the
-fix is the frozen block's. With those misses in ``signoff/pending``, a second run ends in ``SIGNOFF OPEN`` (28 passed;
-open: clocks). The insertion delay, 345.4 ps, stays under the 350 ps cap by 4.6 ps;
-the 320 ps target at freeze was meant to leave a wider margin.
+The middle column comes from ``eco/eco.tcl``'s own extraction of r20 with the updated rules and the kit's per-cut via
+resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``). The kit update takes 16.1 ps of setup slack
+and puts the far loads of ``net7092``, a BUFx10 with 57 loads over 36 um, 3.5 ps over the 320 ps slew limit; the
+resizer, which times a net it repairs from placement, changes nothing there. The slew split buffered it and 8 other
+nets, and also the TIELO net to 40 SRAM write-data pins, whose slew the timer takes from no drive. The ECO's sign-off
+run passes 28 checks, the ``frozen`` check among them, and fails ``electrical`` on the inputs of those last 4 buffers
+in every mode and corner. The split now leaves nets whose driver has no input (commit 4024543); the ECO with it adds
+18 cells in its repair session, and has not yet been routed or signed off, so the ECO of r20 is not signed off and the
+miss is pending as the ECO's rows. The port registers lie within 48.2 ps of their mean of 247.0 ps at SS (r20: 47.3
+and 244.3), the clock slew reads 49.4 ps at TT, and the insertion delay in the ECO's view stays 30 ps under the
+350 ps cap.

@@ -15,13 +15,12 @@ Clocks
 - The binner and the fragment front end share ``clk`` with the block and have no deskew. The three blocks stay balanced
   because the block's insertion delay is held under the cap given in the specification, section Clock tree. The chip's tree
   should deliver ``clk`` to the block's pin in step with the clock pins of the binner and the fragment front end.
-- The latency to balance against is the mean arrival at the port registers. On run r15's layout, with sign-off's
-  extraction at SS, the registers' mean clock arrival was 242.2 ps and the latest arrival at any clock pin 339.5 ps.
-  Two port registers of the AXI master lay 72.1 ps from the mean, over the 62.5 ps that the block holds them to, and
-  the rest within it; this is an open miss of the block (r12 before the clock leaf split: 48.6 ps). On the ECO
-  database, with the updated kit's extraction at SS, the mean is 244.9 ps, the latest arrival 345.4 ps, and the same
-  register lies 75.1 ps from the mean (the ECO of r15). Each new layout changes these figures, and the Liberty
-  view of the delivered database carries its own in every clock-to-output and setup arc.
+- The latency to balance against is the mean arrival at the port registers. On run r20's layout, with sign-off's
+  extraction at SS, the mean clock arrival at the 1,056 port registers on ``clk`` is 244.3 ps, the earliest of them
+  lies 47.3 ps before it (``u_axi_master.spill_response_valid[2]``, within the 62.5 ps that the block holds them to),
+  and the latest arrival at any clock pin is 315.7 ps. On the ECO database, with the updated kit's extraction at SS, the mean is 247.0 ps and
+  the same register lies 48.2 ps before it (the ECO of r20, not signed off). Each new layout changes these figures, and
+  the Liberty view of the delivered database carries its own in every clock-to-output and setup arc.
 - ``pclk`` is asynchronous to ``clk``. The block crosses every APB access itself.
 - In ``shift`` both clocks run at 100 MHz from the tester.
 

@@ -57,6 +57,7 @@ r20  detailed route, extracted              route   +116.9  0.0     -4.9     0  
 r20  whole route after repair, final stage  final   +125.9  0.0     -7.5     0         0      n/a           n/a
 r20  closing round, final stage            final   +125.9  0.0     +6.3     0         0      n/a           n/a
 r20  sign-off run, SIGNOFF PASS            final   +125.9  0.0     +6.3     0         0      17,623        n/a
+r20  kit-update ECO, sign-off run (FAIL)  eco     +109.8  0.0     +7.3     0         0      17,625        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:
@@ -76,9 +77,11 @@ Records:
 - r13-route-repair-scan-and-clock-leaves.rst
 - r14-route-repair-parallel-leaf-split.rst
 - r15-route-repair-leaf-split-near-buffered.rst
+- r15-eco.rst: the kit-update ECO of r15
 - r16-closing-stage-held-route.rst
 - r17-tree-stage-free-taps-and-leaf-buffers.rst
 - r18-shift-hold-at-global-route.rst
 - r19-scan-enable-at-placement.rst
 - r20-rtl-52a358a.rst
+- r20-eco.rst
 - ci-time.rst: where CI's time goes

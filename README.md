@@ -6,39 +6,35 @@ tiles to the fragment front end in arrival order. Tiles of more than 256 entries
 256-bit AXI4 master and merge them back. The block is one flat level, `tsu`, on ASAP7 at 800 MHz, with 17 SRAM macros and
 an APB register port on its own 100 MHz clock.
 
-![Final layout of tsu, run r15](runs/r15-routed.png)
+![Final layout of tsu, run r20](runs/r20-routed.png)
 
-Final layout of run r15 after route repair (commit dd09627), flops by unit: lanes 0 to 3 in blue, orange, green and red,
-distributor purple, egress pink, AXI master cyan, registers olive (other cells grey, macros hatched).
+Final layout of run r20 after its closing round (flow of commit 2188a1d), flops by unit: lanes 0 to 3 in blue,
+orange, green and red, distributor purple, egress pink, AXI master cyan, registers olive (other cells grey, macros
+hatched).
 
-**The design is not signed off.** The RTL is frozen at commit 52a358a, with the outline. That commit changed the RTL
-after layout had started, for four failing bench cases (see RTL freeze), so every routed layout before r20 is of the
-RTL of commit 48112a1 and is no longer the frozen block.
+**The frozen block is signed off: r20's sign-off run ends in `SIGNOFF PASS`** (28 checks passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record), with no row of `tsu` in `signoff/pending`. The RTL is frozen at commit
+52a358a, with the outline. Run r20 is the first layout of that RTL, built by the flow from an empty build folder on the
+designed floorplan with 16 scan chains and its clock tree from the `clk` pin (`runs/r20-rtl-52a358a.rst`): detailed
+route with no marker, route repair, a whole route of the repaired placement with no marker, then the closing round on
+the routed database (hold repaired on 36 endpoints, 70 nets routed incrementally, no marker). Its sign-off run reads
+setup +125.9 ps at SS, hold +6.32 ps at FF, the port registers within 47.3 ps of their mean at SS against 62.5 ps,
+and the insertion-delay check 315.7 ps of latest clock arrival, within the 320 ps target at freeze.
 
-Run r20 is the first layout of the frozen RTL, built by the flow from an empty build folder on the designed floorplan
-with 16 scan chains and its clock tree from the `clk` pin (`runs/r20-rtl-52a358a.rst`). Its detailed route ended with
-no marker in 2 h 11 min on 14 threads; as routed, with the flow's extraction, setup is +116.9 ps at SS and hold
--4.9 ps at FF. Route repair then gated the 16 scan outputs, split 3 slow clock leaves, buffered 3 nets over their slew
-limit and repaired hold in func and in scan shift (186 cells), and the repaired placement was routed again in whole,
-with no marker in 2 h 14 min. The final stage's report reads setup +125.9 ps and hold -7.5 ps at FF, on 3 endpoints
-in egress, which route repair had timed from placement; every other endpoint keeps its 8 ps margin. They need a
-repair routed incrementally, like the kit-update ECO's. r20 has no sign-off run, and the kit-update ECO has not run
-on it.
-
-On the RTL of commit 48112a1, run r15 (r12's route, repaired and routed again) is the best layout: `SIGNOFF OPEN`
-with 26 checks passed, its three misses in `signoff/pending` (hold at FF -1.69 ps on one endpoint, a port register
-72.1 ps from the port registers' mean against 62.5 ps, latest clock arrival 339.5 ps against the 320 ps target at
-freeze). Its kit-update ECO (`eco/`, `signoff/tsu_eco.toml`, `doc/eco.rst`) added 67 cells, 0.06% of the frozen cells,
-and its sign-off run ends in `SIGNOFF OPEN` with 28 checks passed, open on the port-register skew carried from r15
-(`runs/r15-eco.rst`). r19, on the same RTL, routed with no marker and met both of r15's hold and skew misses (hold
-+0.78 ps, skew 42.9 ps at SS), but its route repair's incremental route stopped at 530 markers
-(`runs/r19-scan-enable-at-placement.rst`), which is why route repair now routes every net again. The table below gives
-r15 and its ECO until r20 has a sign-off run.
+**The kit-update ECO of r20 is not signed off.** Its run at commit 75658e3 (`runs/r20-eco.rst`) added 22 cells, 0.02%
+of the frozen standard cells, routed its 34 nets with no marker, and its sign-off run fails one check, `electrical`: 4
+pins over the 320 ps slew limit (0.71 to 2.21 ns), the inputs of 4 buffers that the ECO's new slew split
+(`eco/slew_split.tcl`) put behind a TIELO cell, whose net has no drive for the timer. Every other check of that run
+passes: setup +109.8 ps at SS, hold +7.33 ps at FF, port registers within 48.2 ps of their mean, clock slew 49.4 ps,
+IR 2.42%, frozen, routing, DRC and LVS. The split now leaves nets driven by a cell without inputs (commit 4024543); on
+r20 its repair then adds 18 cells and leaves 29 nets to route, but that ECO has not been routed or signed off yet. The miss stands in `signoff/pending` as the ECO's rows.
 
 `make signoff` runs, after the frozen block's sign-off run, its own checks and its hand-off views, the kit-update ECO
-with its own sign-off run, checks and views, in three phases side by side. It has not run from a clean checkout: with
-two whole detailed routes of about 2 h each, the ECO's route and three sign-off runs it takes about 8 h (see Known
-weaknesses). There is no release 1.0.
+with its own sign-off run, checks and views, in three phases side by side. It has not run whole from a clean
+checkout: with two whole detailed routes of about 2 h 10 min each, the closing round's incremental route of about
+1 h 30 min, the ECO's route and two sign-off runs it takes about 9 h 30 min (see Known weaknesses). r20 was built
+stage by stage over two sessions, each stage from committed files: through the whole route after repair at commit
+52a358a, the closing round and what follows at commit 2188a1d. There is no release 1.0.
 
 ## RTL freeze
 
@@ -50,43 +46,46 @@ from CORE_RESET_SEEN across `presetn`). Runs r12 to r19 are layouts of the RTL o
 
 ## Targets and results
 
-| Target | Required | Run r15, RTL of 48112a1 | ECO of r15 |
+| Target | Required | Run r20, frozen RTL of 52a358a | ECO of r20 |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | **`SIGNOFF OPEN`**, 26 checks passed; hold at FF, port-register skew and the insertion target open (signoff/pending) | **`SIGNOFF FAIL`**, 28 checks passed; port-register skew failed, since pending as the ECO's rows (second run with them: **`SIGNOFF OPEN`**, 28 passed, open: clocks) |
+| Sign-off | `SIGNOFF PASS` | **`SIGNOFF PASS`**, 28 checks passed, nothing pending | **`SIGNOFF FAIL`** (commit 75658e3), 28 checks passed; `electrical` failed on 4 buffers behind a tie cell, pending as the ECO's rows |
 | Egress rate, 256-entry tiles, 4 lanes | >= 1.0 entry a cycle | 1.00000, no idle staging or hand-over cycle | 1.00000 |
-| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +78.0 ps at SS in func, extracted | +65.8 ps, updated kit's extraction |
-| Hold | 8 ps uncertainty, at FF | **-1.69 ps at FF on 1 endpoint in func and shift (a scan hop onto a split clock leaf), missed** (r13: -2.26 ps on 2) | +3.84 ps, pass |
-| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 339.5 ps: **under the cap, 19.5 ps over the freeze target** (r12: 325.1 ps, before the leaf split); mean arrival at the port registers 242.2 ps | 345.4 ps, within the cap; mean at the port registers 244.9 ps |
-| Skew at the port registers | within 5% of the period of the mean | **72.1 ps at SS (limit 62.5 ps), 2 of 1,054 registers, missed** (r12: 48.6 ps, before the leaf split) | **75.1 / 69.5 / 66.3 ps at SS / TT / FF, missed** |
-| Clock slew | <= 60 ps at TT | 57.6 ps, no pin over (r12: 140.0 ps on 66 pins) | 56.1 ps, no pin over |
-| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit; every port buffered | no pin over its limit |
-| Static IR drop | <= 3% per rail | 2.42% (15.2 mV) on the worst rail, with the feed of `doc/integration.rst` | 2.42% (15.3 mV) on VDD, 2.29% on VSS |
-| Routing, DRC, LVS | no marker, no open or short | routing passes, 0 DRC violations beyond the 83,393 stock ones, LVS clean; the router's last report names 0 markers | routing, DRC and LVS pass; the router's last report names 0 markers |
-| Power | reported | 84.59 mW at SS on the workload | 84.89 mW |
-| SLVT share | <= 25% of cells | 0.10% (104 SLVT clock buffers of 109,094 cells) | 0.10% (104 of 109,161) |
-| Cells banned by the kit update | 0 at every stage | 0 | 0 |
-| Changed cells in the ECO | <= 8% of the frozen standard cells | n/a | 67 added, none removed or resized: 0.06% |
+| Core clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup slack +125.9 ps at SS in func, extracted | +109.8 ps, updated kit's extraction |
+| Hold | 8 ps uncertainty, at FF | +6.32 ps at FF in func and shift | +7.33 ps at FF, pass |
+| Insertion delay on `clk` | <= 350 ps (320 at freeze) | 315.7 ps, within the freeze target; mean arrival at the port registers 244.3 ps | 320.0 ps in the ECO's own report with the updated rules (not measured on the sign-off SPEF: see the ECO's record); mean at the port registers 247.0 ps |
+| Skew at the port registers | within 5% of the period of the mean | 47.3 / 39.0 / 34.7 ps at SS / TT / FF (limit 62.5 ps), 0 of 1,056 registers over | 48.2 / 39.9 / 35.4 ps at SS / TT / FF, pass |
+| Clock slew | <= 60 ps at TT | 47.2 ps, no pin over | 49.4 ps, no pin over |
+| Slew and port buffers | Liberty's and the SDC's limits, a buffer at each port | no pin over its limit (worst 314.2 ps at FF against 320); every port buffered | **4 pins over, 0.71 to 2.21 ns, missed** (inputs of the slew split's buffers behind a TIELO); every other pin within its limit |
+| Static IR drop | <= 3% per rail | 2.42% (15.3 mV) on VDD, 2.30% on VSS, with the feed of `doc/integration.rst` | 2.42% (15.3 mV) on VDD, 2.30% on VSS |
+| Routing, DRC, LVS | no marker, no open or short | routing passes, DRC passes (82,045 deck markers in 17 rules that stock blocks break too, not judged; the deck ran on 122 of the die's 609 windows), LVS clean; the router's last report names 0 markers | routing, DRC and LVS pass; the router's last report names 0 markers |
+| Power | reported | 84.68 mW at SS on the workload | 84.93 mW |
+| SLVT share | <= 25% of cells | 0.10% (108 SLVT clock buffers of 108,540 cells) | 0.10% (108 of 108,562) |
+| Cells banned by the kit update | 0 at every stage | 0 | 0, no sub-1x cell (`scripts/banned_cells.py` on the ECO netlist) |
+| Changed cells in the ECO | <= 8% of the frozen standard cells | n/a | 22 added, none removed, resized or moved: 0.02% |
 | Outline | rectangle 1.4:1 at 52% | 282.906 x 202.770 um die, 57,364.8 um2 (goal 57,360 to 57,370); core 280.746 x 200.610 um | kept (frozen check) |
 | Pin edges | binner W, fragment E, AXI N, APB, clocks and scan S | as required; macros locked | pins and pin order kept (frozen check) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, 841,490 um of wire | 841,610 um of wire |
+| Signal layers | M1 to M7, M8 and M9 power only | no net above M7, 833,320 um of wire | 833,852 um of wire |
 | Netlist against RTL | proved equal | rtl and equiv pass | rtl and equiv pass |
-| Scan | 16 chains, shifted through | 16 chains pass on r15's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | not simulated on the ECO netlist; gate-level bench passes |
-| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples (`make xprop`, on the RTL of 52a358a) | n/a |
-| Size | about 50,000 cells planned | 88,630 logic cells at four lanes; planned size corrected in the specification | same logic |
-| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20), on the RTL and bench of 52a358a | n/a |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches (470 of 473), on the RTL and bench of 52a358a | n/a |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, each checked | built; LEF, netlist and Liberty checks pass | built; LEF, netlist and Liberty checks pass |
+| Scan | 16 chains, shifted through | 16 chains pass on r20's final netlist; no flop takes `scan_in` and every `scan_out` stays low in functional cycles | not simulated on the ECO netlist; gate-level bench passes |
+| Reset state | no control output unknown after reset | 20 outputs known in 46,722 samples (`make xprop`) | n/a |
+| Size | about 50,000 cells planned | 97,664 cells in synthesis at four lanes (sign-off's count); planned size corrected in the specification | same logic |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 80.0% in control (27 of 30, 16 of 20) | n/a |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches (470 of 473) | n/a |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, each checked | built; LEF, netlist and Liberty checks pass | built; not checked (the ECO database was lost before the checks, see the ECO's record) |
 
-The rows that come from the RTL and the bench alone (egress rate, reset state, mutants, coverage) are of the frozen RTL
-of commit 52a358a; every other row is of r15, a layout of the RTL of commit 48112a1. Run r15 is r12's layout (built through global routing with the flow of commit 3e8705d, routed at commit 155fcdf), taken
-through route repair, its route, the final stage and the sign-off run with the flow and constraints of commit dd09627
-(SIGNOFF OPEN, recorded in `runs/signoff.csv`). Since the constraints changed after r12's route (commit b96cd05), a
-clean `make signoff` rebuilds every stage and has not yet run. r13 and r14 are in `runs/`, r12's repaired layout and
-its sign-off run in `runs/r12-closure-rebuild.rst`. The reset-state row is `make xprop`, which CI runs at every commit.
+Every figure of the r20 column is of the RTL of commit 52a358a. r20 was built with the flow of commit 52a358a through
+the whole route after route repair, and its closing round, final stage, GDS, sign-off run
+(`signoff run signoff/tsu.toml -j 8 --record`, in `make signoff`), own checks and views ran with the flow of commit
+2188a1d. The insertion delay is `make insertion-delay-final` on the sign-off run's SS parasitics. Runs r12 to r19, the
+layouts of the RTL of commit 48112a1, are in `runs/`; r15 was the best of them (SIGNOFF OPEN on three misses, since met
+by r20).
 
-The ECO column is the kit-update ECO of r15's final database with the flow of commit e2044e3 and its sign-off run of
-`signoff/tsu_eco.toml` (`runs/r15-eco.rst`). Figures of the physical runs are in [runs/](runs/README.rst), and the
-main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout picture is r15's (`make picture`).
+The ECO column is the kit-update ECO of r20's final database with the flow of commit 75658e3 and its sign-off run of
+`signoff/tsu_eco.toml` (`runs/r20-eco.rst`). Its `frozen` check passes: logic, ports, pins, pin order, outline and
+placement of the frozen block kept. The ECO of r15, on the RTL of 48112a1, is in `runs/r15-eco.rst`.
+
+Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r20 and of its ECO in
+`runs/signoff.csv`; the layout picture is r20's (`make picture`).
 
 ## Known weaknesses
 
@@ -170,23 +169,30 @@ main sign-off figures of r15 and of its ECO in `runs/signoff.csv`; the layout pi
   functional cycles changes no flop (`make scan-shift-sees-bad` shows it failing on a stuck scan enable). Only 3 of the
   16 chains begin on a flop with a free-running clock, so the first flop of the other 13 is covered only when its gate
   opens.
-- Insertion delay reads 339.5 ps on r15's layout, under the 350 ps cap but 19.5 ps over the 320 ps target at freeze
-  that was to leave room for the kit update's wire capacitance (325.1 ps on r12 before the clock leaf split). The
-  updated kit's extraction of r15 reads 345.4 ps before the ECO's repair, and the ECO's sign-off extraction the same
-  after it, 4.6 ps under the cap. Lifting the latest pins' clock buffers one stage was tried on r15's layout (r17,
-  stopped before its route); r16 showed that such lifts, timed from placement, come out later once routed.
+- The frozen block's insertion delay, 315.7 ps on r20, is 4.3 ps under the 320 ps target at freeze that was to leave
+  room for the kit update's wire capacitance; the ECO's own report reads 320.0 ps
+  with the updated rules, and the ECO's insertion delay on its sign-off SPEF has not been measured.
 - Routing time rules out a clean `make signoff` within one working session of this machine. A whole detailed route
-  takes 1 h 40 min to 2 h 11 min on 14 threads at a peak of 44.1 to 45.0 GB of the machine's 47 (r17 to r20), and
+  takes 1 h 40 min to 2 h 14 min on 14 threads at a peak of 44.1 to 45.1 GB of the machine's 47 (r17 to r20), and
   nothing sizable can run beside it. r20's stages before routing took 46 minutes, its route extraction and route repair
   11. Route repair's changes are routed by a second whole detailed route (commit 9dd4924), since the incremental route
-  did not converge on r17, r18 or r19. On r20 that route reached 0 markers in 2 h 14 min and left hold at -7.5 ps on
-  3 endpoints that route repair had timed from placement, so one more, incrementally routed repair is still needed. With the frozen block's sign-off run and views, the ECO's repair, route and
-  sign-off run and its views, the whole target comes to about 8 h. It fits a session only if route repair finds
-  nothing to change, so that the second route is skipped: on r20 it changed 16 scan-out gates (made there by design),
-  3 clock leaves over 60 ps at the slow corner, 3 nets over their slew limit, and hold on 160 endpoints at -4.9 ps
-  and on 3 in scan shift. A route that holds the kept wires and routes only the changed nets took 26 to 39 minutes
-  (`flow/route_held.tcl`), but on r16 it left 296 routing and 91 DRC violations that its router did not report
-  (`runs/r16-closing-stage-held-route.rst`), so no stage uses it.
+  did not converge on r17, r18 or r19; on r20 that route reached 0 markers in 2 h 14 min. It left hold at -7.5 ps on 3
+  endpoints that route repair had timed from placement, and the closing round (commit 2188a1d) then repaired 36
+  endpoints under its 8 ps margin and routed 70 nets incrementally in 1 h 26 min, one restart on DRT-1231 included.
+  With the frozen block's sign-off run and views, the ECO's repair, route and sign-off run and its views, the whole
+  target comes to about 9 h 30 min. The incremental routes pass over the whole die whatever the number of nets:
+  the closing round's first pass took about 30 minutes for 70 nets. A route that holds the kept wires and routes only
+  the changed nets took 26 to 39 minutes (`flow/route_held.tcl`), but on r16 it left 296 routing and 91 DRC
+  violations that its router did not report (`runs/r16-closing-stage-held-route.rst`), so no stage uses it.
+- The hold margin of 8 ps is met in the flow's view before each route, and the routed result keeps less of it: r20's
+  sign-off reads +6.32 ps at FF after the closing round, whose repair ended at +8.02 ps.
+- `make eco-views` and `make eco-views-check` call make again with the ECO's settings, and that make rebuilds the
+  ECO whenever the ECO's inputs changed, whatever `-o` the outer make was given; the ECO's repair deletes its own
+  database first. On r20's ECO this lost the ECO database after its sign-off run had started, so its view checks,
+  changed-cell share and insertion delay on the sign-off SPEF were not run (`runs/r20-eco.rst`).
+- The ECO's slew split (`eco/slew_split.tcl`) judges each net by its extracted slew against 288 ps and puts its
+  buffer halfway to each group of far loads. It has been routed and signed off only in its first form, which also
+  split a tie cell's net; the form that skips such nets has run only its repair session.
 - The resizer's printed count of functional hold buffers is not a count of what it makes: in r19's route repair it
   found 226 endpoints and printed 17 buffers, and the database gained 225 (r18: 228 endpoints, 19 printed, and with
   scan shift's 171 the database gained 396 where 190 were printed). Route repair now prints each step's cells as
