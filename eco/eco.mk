@@ -25,12 +25,16 @@ eco-gds: $(ECO_BUILD)/final/tsu.gds
 # second session takes the routing stages' threads.
 ECO_SETTINGS = ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(ECO_BUILD) ECO_KIT=$(KIT) ECO_SDC=$(ECO_SDC)
 
+# The view steps call make again for the view rules; that make is given ECO_BUILD_RULES=no, so it takes the ECO's
+# database as it stands and never starts the ECO again, whose repair deletes its own database first.
+ifneq ($(ECO_BUILD_RULES),no)
 $(ECO_BUILD)/eco_placed.odb: $(ECO_START) $(KIT_FILES) $(STAMPS)/eco.sha
 	mkdir -p $(ECO_LOGS)
 	$(ECO_SETTINGS) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
 
 $(ECO_BUILD)/final/tsu.odb: $(ECO_BUILD)/eco_placed.odb $(STAMPS)/eco_route.sha
 	$(ECO_SETTINGS) openroad -threads $(ROUTE_CORES) -no_init -exit eco/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
+endif
 
 # GDS
 # As for the frozen design, from the ECO's DEF.
@@ -50,7 +54,7 @@ $(ECO_BUILD)/final/tsu.gds: $(ECO_BUILD)/final/tsu.odb
 # checked once as the frozen block's are.
 ECO_VIEWS = $(ECO_BUILD)/views
 ECO_VIEW_SETTINGS = VIEWS=$(ECO_VIEWS) FINAL_ODB=$(ECO_BUILD)/final/tsu.odb VIEW_RULES=$(KIT)/rcx_patterns.rules \
-  VIEW_LOGS=$(ECO_LOGS)
+  VIEW_LOGS=$(ECO_LOGS) ECO_BUILD_RULES=no
 
 .PHONY: eco-views eco-views-check
 eco-views: $(ECO_BUILD)/final/tsu.gds
