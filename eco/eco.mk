@@ -15,7 +15,8 @@ ECO_SIGNOFF = build/signoff/tsu_eco
 $(eval $(call stamp,eco,eco/eco.tcl eco/eco_setup.tcl eco/slew_split.tcl flow/clock_leaf_split.tcl flow/spef_filter.tcl flow/shift_hold.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl eco/start_parasitics.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
 $(eval $(call stamp,eco_route,eco/eco_route.tcl eco/eco_setup.tcl flow/route_incremental.tcl flow/routing_layers.tcl eco/extract.tcl flow/setup.tcl flow/clock_cells.tcl flow/report.tcl $(ECO_SDC)))
 
-.PHONY: eco eco-repair eco-gds eco-signoff eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells
+.PHONY: eco eco-repair eco-gds eco-signoff eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells \
+  eco-scan-shift
 eco: $(ECO_BUILD)/final/tsu.odb
 eco-repair: $(ECO_BUILD)/eco_placed.odb
 eco-gds: $(ECO_BUILD)/final/tsu.gds
@@ -67,7 +68,7 @@ eco-views-check: $(ECO_BUILD)/final/tsu.odb
 # SIGN-OFF
 # The sign-off run of the ECO, then the project's own checks on it. Every step runs even after one fails; the target
 # fails if any did.
-ECO_CHECKS = eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells eco-views eco-views-check
+ECO_CHECKS = eco-signoff-run eco-changed-cells eco-insertion-delay eco-check-cells eco-scan-shift eco-views eco-views-check
 
 eco-signoff: $(ECO_BUILD)/final/tsu.gds
 	failed=""; \
@@ -93,6 +94,13 @@ eco-changed-cells: $(ECO_BUILD)/final/tsu.odb
 eco-insertion-delay: $(ECO_BUILD)/final/tsu.odb
 	INSERTION_ODB=$(ECO_BUILD)/final/tsu.odb INSERTION_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef INSERTION_LIMIT_PS=350 \
 	  $(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(ECO_LOGS)/insertion_delay.log
+
+# The frozen block's scan shift simulation, with its check that every scan_out stays low in functional cycles, on the
+# ECO netlist: the ECO adds buffers on functional nets and hold buffers that can sit on a chain's scan inputs.
+eco-scan-shift: $(ECO_BUILD)/final/tsu.odb
+	mkdir -p $(ECO_LOGS)
+	$(PYTHON) tests/scan_shift/scan_shift.py --netlist $(ECO_BUILD)/final/tsu.v --chains $(BUILD)/scan_chains.txt \
+	  --work $(ECO_BUILD)/scan_shift --scan-out-low 2>&1 | tee $(ECO_LOGS)/scan_shift.log
 
 eco-check-cells: $(ECO_BUILD)/final/tsu.odb
 	$(PYTHON) scripts/banned_cells.py $(ECO_BUILD)/final/tsu.v
