@@ -36,35 +36,32 @@ The ECO
 
 The SRAMs and pins stay where they are. ``make eco-signoff`` then runs ``signoff run signoff/tsu_eco.toml`` (the same
 locked limits, the updated extraction rules at every corner, and a ``[frozen]`` table that keeps the frozen start's
-logic, ports, pins, pin order, outline and placement), the changed-instance share, the insertion delay, the cell checks
-and the ECO's hand-off views.
+logic, ports, pins, pin order, outline and placement), the changed-instance share, the insertion delay, the cell checks,
+the scan shift simulation on the ECO netlist and the ECO's hand-off views.
 
 Figures
 -------
 
-The ECO ran on r20, the signed-off layout of the frozen block (``runs/r20-rtl-52a358a.rst``), with the flow of commit
-75658e3; its record is ``runs/r20-eco.rst``.
+The ECO ran on r20, the signed-off layout of the frozen block (``runs/r20-rtl-52a358a.rst``), with the ECO scripts of
+commit 4024543; its record is ``runs/r20-eco.rst``. Its sign-off run ends in ``SIGNOFF PASS``, 29 checks passed.
 
 ==========================  ===================================  ===================================  ==================================
 Figure                      frozen block, installed kit          frozen block, updated kit, before    ECO database, updated kit, after
 ==========================  ===================================  ===================================  ==================================
-setup slack, func, SS       +125.9 ps (sign-off run of r20)      +109.5 ps (ECO's extraction, slow)   +109.8 ps (ECO sign-off run)
-hold slack, func, FF        +6.32 ps (sign-off run of r20)       +7.3 ps (ECO's extraction, fast)     +7.33 ps (ECO sign-off run)
-latest clock arrival, clk   315.7 ps (insertion-delay script,    320.0 ps (ECO's extraction)          320.0 ps (ECO's extraction)
-                            r20's sign-off SPEF)
-worst signal slew           314.2 ps at FF (sign-off run)        323.5 ps at slow, 11 pins of one     2.21 ns, 4 pins (ECO sign-off
-                                                                 net (ECO's extraction)               run), see below
-changed standard cells      n/a                                  n/a                                  22 of 108,540, 0.02% (limit 8%)
+setup slack, func, SS       +125.9 ps (sign-off run of r20)      +109.5 ps (ECO's extraction, slow)   +109.7 ps (ECO sign-off run)
+hold slack, func, FF        +6.32 ps (sign-off run of r20)       +7.3 ps (ECO's extraction, fast)     +7.29 ps (ECO sign-off run)
+latest clock arrival, clk   315.7 ps (insertion-delay script,    320.0 ps (ECO's extraction)          320.0 ps (insertion-delay script,
+                            r20's sign-off SPEF)                                                      ECO's sign-off SPEF)
+worst signal slew           314.2 ps at FF (sign-off run)        323.5 ps at slow, 11 pins of one     287.1 ps at SS, none over (ECO
+                                                                 net (ECO's extraction)               sign-off run)
+changed standard cells      n/a                                  n/a                                  18 of 108,540, 0.02% (limit 8%)
 ==========================  ===================================  ===================================  ==================================
 
 The middle column comes from ``eco/eco.tcl``'s own extraction of r20 with the updated rules and the kit's per-cut via
 resistance, before any repair (``build/tsu_eco/reports/eco_before.txt``). The kit update takes 16.1 ps of setup slack
 and puts the far loads of ``net7092``, a BUFx10 with 57 loads over 36 um, 3.5 ps over the 320 ps slew limit; the
 resizer, which times a net it repairs from placement, changes nothing there. The slew split buffered it and 8 other
-nets, and also the TIELO net to 40 SRAM write-data pins, whose slew the timer takes from no drive. The ECO's sign-off
-run passes 28 checks, the ``frozen`` check among them, and fails ``electrical`` on the inputs of those last 4 buffers
-in every mode and corner. The split now leaves nets whose driver has no input (commit 4024543); the ECO with it adds
-18 cells in its repair session, and has not yet been routed or signed off, so the ECO of r20 is not signed off and the
-miss is pending as the ECO's rows. The port registers lie within 48.2 ps of their mean of 247.0 ps at SS (r20: 47.3
-and 244.3), the clock slew reads 49.4 ps at TT, and the insertion delay in the ECO's view stays 30 ps under the
-350 ps cap.
+nets over 288 ps with 16 buffers, and hold repair added 2 buffers for 10 endpoints that the split had moved under the
+8 ps margin. The split leaves any net whose driver has no input, such as the TIELO net to 40 SRAM write-data pins,
+whose slew the timer takes from no drive and which sign-off's slew check does not list. The port registers lie within 48.2 ps of their mean of 247.0 ps at SS (r20: 47.3 and 244.3),
+the clock slew reads 49.4 ps at TT, and the latest clock arrival stays 30 ps under the 350 ps cap.

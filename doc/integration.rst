@@ -18,8 +18,9 @@ Clocks
 - The latency to balance against is the mean arrival at the port registers. On run r20's layout, with sign-off's
   extraction at SS, the mean clock arrival at the 1,056 port registers on ``clk`` is 244.3 ps, the earliest of them
   lies 47.3 ps before it (``u_axi_master.spill_response_valid[2]``, within the 62.5 ps that the block holds them to),
-  and the latest arrival at any clock pin is 315.7 ps. On the ECO database, with the updated kit's extraction at SS, the mean is 247.0 ps and
-  the same register lies 48.2 ps before it (the ECO of r20, not signed off). Each new layout changes these figures, and
+  and the latest arrival at any clock pin is 315.7 ps. On the signed-off ECO database, with the updated kit's
+  extraction at SS, the mean is 247.0 ps, the same register lies 48.2 ps before it, and the latest arrival is
+  320.0 ps. Each new layout changes these figures, and
   the Liberty view of the delivered database carries its own in every clock-to-output and setup arc.
 - ``pclk`` is asynchronous to ``clk``. The block crosses every APB access itself.
 - In ``shift`` both clocks run at 100 MHz from the tester.

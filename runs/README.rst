@@ -8,8 +8,8 @@ shift mode's; in func it is -18.0 ps at FF as routed and +0.03 ps after route re
 router's own last report on r13 names 36 markers, which sign-off's routing, DRC and LVS checks do not find; on r14 and
 r15 it names none. On r16 it names none, and sign-off finds 91 DRC and 296 routing violations. r17's to r20's rows are
 the flow's own reports; their detailed route rows are the route before repair with its extraction, and their DRC is
-router markers, except the sign-off rows of r19 and r20, whose DRC is sign-off's (r19's router's last report names
-530, r20's none).
+router markers, except the sign-off rows of r19, r20 and r20's ECO, whose DRC is sign-off's (r19's router's last
+report names 530, r20's and its ECO's none).
 
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 Run  What                                   Stage   WNS ps  TNS ps  Hold ps  Overflow  DRC    Std area um2  Util
@@ -55,9 +55,10 @@ r20  tree stage                             cts     +121.7  0.0     +7.8     n/a
 r20  global route, repaired                 grt     +88.5   0.0     +10.0    0         n/a    17,603        55.8%
 r20  detailed route, extracted              route   +116.9  0.0     -4.9     0         0      17,603        55.8%
 r20  whole route after repair, final stage  final   +125.9  0.0     -7.5     0         0      n/a           n/a
-r20  closing round, final stage            final   +125.9  0.0     +6.3     0         0      n/a           n/a
-r20  sign-off run, SIGNOFF PASS            final   +125.9  0.0     +6.3     0         0      17,623        n/a
-r20  kit-update ECO, sign-off run (FAIL)  eco     +109.8  0.0     +7.3     0         0      17,625        55.8%
+r20  closing round, final stage             final   +125.9  0.0     +6.3     0         0      n/a           n/a
+r20  sign-off run, SIGNOFF PASS             final   +125.9  0.0     +6.3     0         0      17,623        n/a
+r20  kit-update ECO at 75658e3, FAIL        eco     +109.8  0.0     +7.3     0         0      17,625        55.8%
+r20  ECO at 4024543, SIGNOFF PASS           eco     +109.7  0.0     +7.3     0         0      17,625        55.8%
 ===  =====================================  ======  ======  ======  =======  ========  =====  ============  =====
 
 Records:
