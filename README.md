@@ -83,7 +83,9 @@ by r20).
 The ECO column is the kit-update ECO of r20's final database with the ECO scripts of commit 4024543, its sign-off
 run of `signoff/tsu_eco.toml` and its own checks and views (`runs/r20-eco.rst`); the ECO of commit 75658e3 before it
 failed `electrical` on 4 buffers that its slew split put behind a tie cell, and is recorded there too. Its `frozen` check passes: logic, ports, pins, pin order, outline and
-placement of the frozen block kept. The ECO of r15, on the RTL of 48112a1, is in `runs/r15-eco.rst`.
+placement of the frozen block kept. The ECO of r15, on the RTL of 48112a1, is in `runs/r15-eco.rst`. The ECO scripts
+in `eco/` serve r20 as they served r15, with the slew split added; the RTL change of 52a358a got a new layout rather
+than a functional ECO, so no functional-ECO or metal-change script exists to keep.
 
 Figures of the physical runs are in [runs/](runs/README.rst), and the main sign-off figures of r20 and of its ECO in
 `runs/signoff.csv`; the layout picture is r20's (`make picture`).
